@@ -1,0 +1,347 @@
+Olathe-SAE engine interface
+===========================
+
+This page gives what you see at the ports and in the configuration registers of
+``sae_engine``. It is complete enough to build a host model or a testbench from.
+Every port is synchronous to the rising edge of ``clk``, the only functional clock,
+except ``rst_n``, which is asynchronous at the pin.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 6 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - Core clock, 1.0 GHz in functional mode, 100 MHz in scan shift.
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - Reset, active low, asynchronous at the pin. See `Reset`_.
+   * - ``engine_id``
+     - in
+     - 6
+     - south
+     - Engine ID strap, compared with the target of configuration words.
+   * - ``act_in_valid``
+     - in
+     - 1
+     - west
+     - Activation chain word valid.
+   * - ``act_in_cfg``
+     - in
+     - 1
+     - west
+     - The word is a configuration word.
+   * - ``act_in_first``
+     - in
+     - 1
+     - west
+     - The word is word 0 of an activation block.
+   * - ``act_in_data``
+     - in
+     - 256
+     - west
+     - Chain word payload.
+   * - ``act_out_valid``, ``act_out_cfg``, ``act_out_first``, ``act_out_data``
+     - out
+     - 1+1+1+256
+     - east
+     - The chain words of the west side, three cycles later.
+   * - ``wgt_valid``
+     - in
+     - 1
+     - south
+     - Weight beat valid.
+   * - ``wgt_ready``
+     - out
+     - 1
+     - south
+     - The engine takes the beat in this cycle if ``wgt_valid`` is high.
+   * - ``wgt_data``
+     - in
+     - 512
+     - south
+     - Weight beat, four groups.
+   * - ``res_valid``
+     - out
+     - 1
+     - north
+     - Result beat valid.
+   * - ``res_ready``
+     - in
+     - 1
+     - north
+     - The host takes the beat in this cycle if ``res_valid`` is high.
+   * - ``res_data``
+     - out
+     - 256
+     - north
+     - Two result rows.
+   * - ``res_pair``
+     - out
+     - 9
+     - north
+     - Pair index p within the job. The beat carries rows 2p and 2p+1.
+   * - ``res_odd_valid``
+     - out
+     - 1
+     - north
+     - Row 2p+1 exists. Low only on the last beat of a job with an odd row count.
+   * - ``res_job_end``
+     - out
+     - 1
+     - north
+     - This is the last beat of its job.
+   * - ``err``
+     - out
+     - 1
+     - north
+     - Sticky protocol error. See `Errors`_.
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - Scan shift enable. Held low in functional mode.
+   * - ``scan_in``
+     - in
+     - 56
+     - south
+     - Scan chain inputs. Chains 3t to 3t+2 belong to tile t, chains 48 to 55 to the spine.
+   * - ``scan_out``
+     - out
+     - 56
+     - north
+     - Scan chain outputs, in the order of ``scan_in``.
+
+Both valid/ready ports follow the usual rule. A transfer happens in a cycle in which
+valid and ready are both high. A source never withdraws a valid beat or changes it
+before the transfer. ``wgt_ready`` and ``res_valid`` come straight from registers.
+The engine never waits for ``wgt_valid`` before raising ``wgt_ready``, and never
+waits for ``res_ready`` before raising ``res_valid``.
+
+Weight beat
+-----------
+
+A beat holds four 128-bit groups. Slot k sits at ``wgt_data[128k+127:128k]`` and
+slot 0 comes first in stream order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group bits
+     - Field
+   * - 14i+7:14i
+     - Value of nonzero i (i = 0 to 7), signed INT8.
+   * - 14i+13:14i+8
+     - Column of nonzero i, 0 to 63.
+   * - 115:112
+     - Count of valid nonzeros, 0 to 8. Nonzeros 0 to count-1 are used.
+   * - 116
+     - Row end. This is the row's last group.
+   * - 117
+     - Job end. This is the job's last group in stream order.
+   * - 127:118
+     - The row's original index within its job, 0 to 1023.
+
+A group with count 0 and row end low is an empty slot. The engine skips it, but
+its job-end bit still counts. A row with no nonzeros is sent as one group with
+count 0 and row end high, and its result is zero. A row's last group can also
+have count 0 and row end high.
+
+Stream rules
+~~~~~~~~~~~~
+
+The host must keep these rules. The engine raises ``err`` where `Errors`_ says
+so, and its results are then undefined until the next reset.
+
+1. A row's groups arrive in order. Two groups of one row never share a beat.
+2. At most 32 rows are open at any point of the stream, counted slot by slot. A
+   row is open from its first group up to and including its row-end group.
+   A row-end group closes its row before the next slot opens another.
+3. The rows of a job are a permutation of 0 to N-1, with N at most 1024.
+   Rows are reordered only within aligned 64-row windows (rows 64w to 64w+63).
+4. No group of window w+2 comes before the last group of window w. Windows are
+   counted across jobs, so the first window of job j+1 follows the last window of
+   job j.
+5. The job's last group in stream order carries job end. A job boundary may fall
+   anywhere in a beat.
+
+Activation chain
+----------------
+
+The chain carries 256-bit words with no backpressure. Every word that enters on
+the west side leaves on the east side exactly three cycles later, with the same
+``valid``, ``cfg``, ``first`` and ``data``. This holds for every word, in every
+state of the engine, during reset too. The engine only observes the chain.
+
+An activation block is eight consecutive valid words with ``act_in_cfg`` low and
+``act_in_first`` high on the first. Word k carries columns 8k to 8k+7. Column
+8k+c sits in bits 32c+31:32c of the word, and vector v of that column in bits
+8v+7:8v of that field, as a signed INT8. Job j of the weight stream is computed
+against the j-th block that the engine captured after reset.
+
+A configuration word has ``act_in_cfg`` high. Configuration words come only
+between blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word bits
+     - Field
+   * - 5:0
+     - Target engine ID.
+   * - 6
+     - Broadcast. Every engine on the chain takes the word.
+   * - 15:8
+     - Register address.
+   * - 47:16
+     - Write data.
+
+The engine takes a configuration word when broadcast is set or the target
+equals ``engine_id``. Other bits are ignored.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 60
+
+   * - Address
+     - Name
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``CTRL``
+     - 0
+     - Bit 0 is the enable. While it is low, the engine captures no block words
+       and holds ``wgt_ready`` low. Work already accepted still completes.
+   * - 0x01
+     - ``ERR_CLEAR``
+     - none
+     - Writing with bit 0 set clears ``err`` in the cycle after the word reaches
+       the centre stage. A new error in that cycle wins.
+
+Writes to other addresses are ignored. Registers cannot be read back.
+
+Block flow control
+~~~~~~~~~~~~~~~~~~
+
+The engine stages the next block in an eight-word FIFO and then loads it into
+every tile's register file in eight cycles. The host sends block j+2 only after it
+has received the job-end result beat of job j. Under this rule a block never
+overruns the FIFO, also when it follows the previous block back to back, because
+the engine holds job j's end beat until the load of block j+1 has started if that
+block is fully staged. Blocks 0 and 1 may follow reset back to back.
+
+Result beat
+-----------
+
+A beat carries rows 2p (bits 127:0) and 2p+1 (bits 255:128) of one job. Vector v
+of a row is the exact INT32 sum in bits 32v+31:32v of the row's half. Sums wrap
+modulo 2\ :sup:`32` and are never saturated. Beats leave in job order and in pair
+order within a job, two rows a beat. When the job has an odd row count, its last
+beat has ``res_odd_valid`` low and bits 255:128 are zero.
+
+Reset
+-----
+
+``rst_n`` passes a two-flop synchronizer and two registered distribution stages
+(one in the spine, one in each tile), so the engine's logic enters reset between 3
+and 5 cycles after ``rst_n`` falls and leaves it 4 cycles after ``rst_n`` rises.
+Hold ``rst_n`` low for at least 8 cycles of ``clk`` with the clock running. This
+covers the synchronizer and both distribution stages with one cycle of margin, and
+every pipeline, FIFO and handshake is cleared in a single cycle of reset.
+
+While any part of the engine is in reset, ``wgt_ready``, ``res_valid`` and ``err``
+are low, and no block word or configuration word is captured. The engine
+accepts its first weight beat no earlier than the second cycle after the last
+distribution stage leaves reset, and then only once ``CTRL`` enables it.
+The activation chain keeps forwarding during reset, so resetting one engine never
+cuts the chain for the engines east of it. The chain registers hold no reset. At
+power-up of an array of 64 engines, hold every ``rst_n`` low for at least 200 cycles
+with ``act_in_valid`` low at the west end, so that unknown chain contents leave
+the east end before any engine starts capturing.
+
+After reset ``CTRL`` is 0, ``err`` is low, no block is staged or loaded, and the next
+block word with ``act_in_first`` high is captured as block 0.
+
+Errors
+------
+
+``err`` rises in the cycle after any of these events and stays high until
+``ERR_CLEAR`` or reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - What the engine does
+   * - A block word arrives while the block FIFO is full and no word leaves it.
+     - The word is dropped.
+   * - A block word's ``act_in_first`` does not match its position (high on
+       words 1 to 7, or low on word 0).
+     - The word is captured at the position that the count gives.
+   * - Two groups of one row (same job and row index) share a beat.
+     - Both are issued in slot order.
+   * - A new row arrives while all 32 lanes hold open rows.
+     - The row waits. The stream stops until reset.
+   * - A row of a third window arrives while the oldest window still has rows
+       that have not ended.
+     - The row waits. The stream stops until reset.
+   * - A finished row reaches the tracker at a place that is already full.
+     - The new row is dropped.
+
+Requests that meet
+------------------
+
+Each case below is a place where two requests can meet on one address or
+resource, with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two slots of one beat name the same lane.
+     - Cannot happen on a legal stream, because each lane holds at most one open
+       row and a new row goes to a lane with no open row. On an illegal stream
+       (two groups of one row in a beat), they are issued in slot order in
+       different cycles.
+   * - A register-file write and a read of the same entry in one cycle.
+     - Cannot happen. A load starts only after every lane has made its last read of
+       the old block, and reads of the new block wait until all eight words are
+       written.
+   * - An SRAM write and read of one address in one cycle.
+     - Cannot happen. A pair is released only after the write that set its
+       presence bit, so a read always follows the write by at least one cycle.
+   * - Both collection chains deliver a row of the same parity in one cycle.
+     - The tracker takes one, round robin between west and east, and the other
+       chain waits one cycle. Both rows are kept.
+   * - A block word on a full FIFO.
+     - Taken if a word leaves the FIFO in the same cycle, else dropped with ``err``.
+   * - A row of a third window.
+     - Waits in the dispatcher until the oldest window has been released, and the
+       beat's later slots wait behind it.
+   * - A job boundary inside a beat.
+     - Slots before the boundary belong to job j, slots after it to job j+1. A
+       group of job j+1 issues only after block j is loaded in every tile.
+   * - A configuration word and a block word in one cycle.
+     - Cannot happen. The chain carries one word a cycle.
+   * - ``ERR_CLEAR`` and a new error in one cycle.
+     - The error wins and ``err`` stays high.

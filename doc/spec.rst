@@ -1,0 +1,454 @@
+Olathe-SAE specification
+========================
+
+Olathe-SAE multiplies a sparse INT8 weight matrix by four dense INT8 activation
+vectors and returns the exact INT32 sum of every row, in the row's original
+order. One engine, ``sae_engine``, holds sixteen copies of the hardened tile
+``sae_tile`` with two MAC lanes each (``LANES`` = 32), the engine-level control in
+a central spine, and four two-port 64x64 SRAMs. The chip abuts 64 engines east to
+west on one activation chain. Everything runs on ``clk`` at 1.0 GHz. The ports,
+formats, registers and stream rules are given in the interface page. This page
+describes how the engine works inside, the timing of each unit, and the
+floorplan and clocking.
+
+Data flow
+---------
+
+A weight beat enters the dispatcher at the south edge. The dispatcher splits it
+into its four groups, chooses a lane for each, and drives the four groups with
+their lane IDs onto the group bus, which reaches all sixteen tiles. Each tile
+writes the groups addressed to its lanes into their weight FIFOs. A lane takes one
+nonzero a cycle from its FIFO, reads the four activations of the nonzero's column
+from its tile's register file, multiplies and accumulates. At the row's end the
+four sums go to the lane's result register, and from there over one of two
+collection chains to the tracker. The tracker writes the row into the SRAMs of
+its parity and releases rows in original order on the result port.
+
+The activation chain passes through three registers. The centre register decodes
+configuration words and hands block words to the block FIFO, which loads each
+block into every tile's register file over the register-file write bus.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Module
+     - Level
+     - Content
+   * - ``sae_engine``
+     - engine
+     - Top. Instantiates the units below and sixteen ``sae_tile``.
+   * - ``sae_chain``
+     - engine
+     - Chain registers at the west edge, centre and east edge. Configuration
+       decode, ``CTRL`` and ``err`` clear at the centre.
+   * - ``sae_block_stage``
+     - engine
+     - Block word capture, eight-word FIFO, unload onto the register-file write bus.
+   * - ``sae_dispatch``
+     - engine
+     - Input skid buffer with issued-slot mask, row lookup, credits and queued
+       nonzeros, window limit, job gate, group bus register.
+   * - ``sae_candidates``
+     - engine
+     - Candidate list of four lanes for new rows.
+   * - ``sae_collect_stage``
+     - engine
+     - One collection stage, even and odd slots. Four per chain.
+   * - ``sae_tracker``
+     - engine
+     - Presence bits, SRAM writes, in-order release, output skid buffer.
+   * - ``sae_reset_sync``
+     - engine
+     - Two-flop reset synchronizer.
+   * - ``sae_sram_64x64``
+     - engine
+     - Wrapper around ``fakeregfile_64x64``.
+   * - ``sae_tile``
+     - tile
+     - Group capture, register file, two lanes, tile reset stage.
+   * - ``sae_regfile``
+     - tile
+     - 64 x 32-bit activation register file, one write port of eight entries,
+       two read ports.
+   * - ``sae_lane``
+     - tile
+     - Weight FIFO, nonzero sequencer, multipliers, accumulators, result register.
+   * - ``sae_clock_gate``
+     - both
+     - Wrapper around ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``.
+
+Tags and windows
+----------------
+
+Two tags travel with every group and every finished row.
+
+The block tag is the parity of the group's job number. The block loaded for job j
+is block j, so its tag is also j mod 2. A lane's stage L1 holds while the tag of
+its nonzero differs from the tag of the block in its tile's register file.
+
+The buffer tag is the parity of the window's sequence number, counted across jobs
+from reset. The tracker keeps two windows, one in each buffer, and the buffer tag
+selects the half of the SRAM address space that a row is written to.
+
+A window is in flight from the dispatch of its first group until the tracker has
+released its last row. At most two windows are in flight.
+
+Tile interface
+--------------
+
+Every tile is identical. Its lanes are 2t and 2t+1, where t is the ``tile_id``
+strap. Lane l of the tile (l = 0 or 1) is engine lane 2t+l.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the spine's distribution stage, active low.
+   * - ``tile_id``
+     - in
+     - 4
+     - Tile number strap.
+   * - ``grp_valid``
+     - in
+     - 4
+     - Group bus, slot k valid.
+   * - ``grp_lane``
+     - in
+     - 20
+     - Slot k's lane in bits 5k+4:5k.
+   * - ``grp_tag``
+     - in
+     - 4
+     - Slot k's block tag.
+   * - ``grp_buf``
+     - in
+     - 4
+     - Slot k's buffer tag.
+   * - ``grp_row``
+     - in
+     - 24
+     - Slot k's row index within its window in bits 6k+5:6k.
+   * - ``grp_count``
+     - in
+     - 16
+     - Slot k's nonzero count in bits 4k+3:4k.
+   * - ``grp_row_end``
+     - in
+     - 4
+     - Slot k's row end.
+   * - ``grp_nz``
+     - in
+     - 448
+     - Slot k's eight nonzeros in bits 112k+111:112k, in the weight beat's format.
+   * - ``rf_wr_valid``
+     - in
+     - 1
+     - Register-file write bus valid.
+   * - ``rf_wr_word``
+     - in
+     - 3
+     - Block word index k. The write covers columns 8k to 8k+7.
+   * - ``rf_wr_tag``
+     - in
+     - 1
+     - Block tag of the block being written.
+   * - ``rf_wr_data``
+     - in
+     - 256
+     - Block word, in the chain's format.
+   * - ``res_ready``
+     - in
+     - 2
+     - Lane l's result is taken in this cycle.
+   * - ``pop``
+     - out
+     - 2
+     - Lane l has freed a FIFO entry (one-cycle pulse per group).
+   * - ``pop_tag``
+     - out
+     - 2
+     - Block tag of that group.
+   * - ``rd_busy``
+     - out
+     - 2
+     - Lane l's stage L1 held a nonzero of the register file's current tag in the
+       previous cycle.
+   * - ``res_valid``
+     - out
+     - 2
+     - Lane l's result register is full.
+   * - ``res_row``
+     - out
+     - 12
+     - Lane l's row index within its window in bits 6l+5:6l.
+   * - ``res_buf``
+     - out
+     - 2
+     - Lane l's buffer tag.
+   * - ``res_data``
+     - out
+     - 256
+     - Lane l's four sums in bits 128l+127:128l, vector v in 32v+31:32v.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3, 3
+     - The tile's three scan chains. The RTL drives ``scan_out`` low and leaves
+       ``scan_in`` unread. The chains are stitched after placement.
+
+Every output comes from a register. The group bus and the write bus come from
+registers in the spine and are written into the tile's FIFOs and register file
+without a further register, within the tile's input budget.
+
+Tile
+----
+
+The tile registers ``rst_n`` once more and uses that copy for all its logic.
+
+Group capture
+   For each lane, slot k is written into the lane's FIFO when ``grp_valid[k]`` is
+   high and ``grp_lane`` of slot k equals the lane's ID. At most one slot names a
+   lane in a cycle. A write into a full FIFO cannot happen, because the dispatcher
+   holds a credit for each entry. The FIFO stores the nonzeros, count, row end,
+   row index, block tag and buffer tag.
+
+Register file
+   64 entries of 32 bits, one for each column. A write of word k writes entries 8k
+   to 8k+7 in one cycle. Each of the eight words has its own clock gate, enabled
+   by ``rf_wr_valid`` and the word index. When word 7 is written, the tile's
+   register-file tag takes ``rf_wr_tag`` at the same edge. The tag resets to 1, so
+   that job 0's groups (tag 0) wait for block 0. Each lane has its own 64-to-1
+   read port.
+
+Lane
+   The lane is a four-stage pipeline.
+
+   L0 picks nonzero i of the FIFO's head group and passes it to L1 with its
+   column, value, row index, tags, a first flag and a last flag. The first flag is
+   set on the first nonzero of a row, which the lane knows because the previous
+   nonzero it issued was a row's last. The last flag is set on nonzero count-1
+   of a row-end group. A row-end group with count 0 issues one nonzero of value 0
+   at column 0 with the last flag set. When L0 passes the last nonzero of the head
+   group (or the zero nonzero), it frees the entry and pulses ``pop`` with the
+   group's block tag. A group with count 0 that does not end its row never reaches
+   a lane.
+
+   L1 holds while its nonzero's block tag differs from the register file's tag.
+   Otherwise it reads the register file at the column.
+
+   L2 forms the four signed 8 x 8 products of the value and the four vectors.
+
+   L3 adds each product, sign-extended, into its 32-bit accumulator, or loads the
+   product when the first flag is set. On the last flag the four sums, the row
+   index and the buffer tag go into the result register instead.
+
+   The pipeline stalls as one when L3 holds a last nonzero and the result register
+   is still full, and L0 to L2 also stall while L1 holds. A stalled stage keeps
+   its content. The result register empties in a cycle in which ``res_ready`` is
+   high.
+
+   ``rd_busy`` is registered from (L1 valid and L1 tag equal to the register
+   file's tag). ``pop`` is registered at the edge at which the last nonzero enters
+   L1. At any cycle, the groups counted as not yet popped and the nonzeros
+   flagged by ``rd_busy`` together cover every read of the current block that
+   is still to come.
+
+Dispatcher
+----------
+
+Input skid buffer
+   The weight port feeds a two-entry FIFO with a registered ``wgt_ready``, which
+   is high when the FIFO has a free entry, the engine is out of reset and
+   ``CTRL`` enables it. The FIFO's head beat is the issue beat, with a four-bit
+   mask of the slots already issued. When every slot is issued or skipped, the
+   head leaves.
+
+Issue
+   In each cycle the slots of the issue beat are taken in order, from the first
+   that is not masked. A slot issues when its conditions below hold and every
+   earlier unmasked slot issues in the same cycle. The first slot that cannot
+   issue stops the rest of the beat, which waits with its mask. An empty slot
+   (count 0, row end low) issues without reaching a lane, and its job-end bit
+   still counts.
+
+   Each slot's job is the current job plus the number of job ends in the earlier
+   slots of the beat. Its block tag is that job's parity.
+
+   The row lookup compares the slot's block tag and row index with the open row of
+   every lane. A hit names the lane that holds the row, and the slot needs a credit
+   on that lane. A miss is a new row. It takes the next entry of the candidate list
+   in use (the first new row of the cycle takes entry 0, the second entry 1, and so
+   on), and needs that entry to be valid and the window limit to admit it.
+
+   Job gate. A group of job j issues only after block j-1 has been loaded into
+   every tile (for j = 0, at once). Only groups of two consecutive jobs can
+   therefore meet in a lane, and the one-bit block tag always tells them apart.
+
+   Window limit. A new row of a window that is already in flight takes that
+   window's buffer tag. A new row of another window opens a window, which needs
+   fewer than two windows in flight, and at most one window opens in a cycle.
+   A window's identity is its job's block tag and its index within the job
+   (row index bits 9:6).
+
+Credits and counts
+   Each lane has a credit counter (0 to 2, reset 2), decremented on issue and
+   incremented on ``pop``, and a count of queued nonzeros, the sum of the counts
+   of its groups not yet popped. A mirror of each lane's FIFO counts gives the
+   amount to subtract on ``pop``. The dispatcher also counts, for each block tag,
+   the groups issued and not yet popped.
+
+Open rows
+   A lane's open row is set when a new row's first group issues without row end,
+   and cleared when a row-end group of that row issues. A lane is eligible for a
+   new row when it holds no open row and has a credit.
+
+Candidate list
+   In each cycle the candidate unit chooses the next list from the eligible lanes
+   that are not on the list in use. It takes up to four lanes with the fewest
+   queued nonzeros, ties to the lower lane number, in that order. The new list is
+   in use from the next cycle, and entries that the current list did not use are
+   dropped. A lane on a list cannot lose its eligibility before its list is used,
+   because only that list's new rows can send it a group.
+
+Group bus
+   The issued slots, with their lane IDs and tags, are registered onto the group
+   bus. A tile writes them into the FIFO one cycle later. ``pop``,
+   ``pop_tag`` and ``rd_busy`` of every tile pass one register in the spine on the
+   way back.
+
+Job end
+   When a job-end group issues, the dispatcher sends the tracker the job's row
+   count, which it counts from the row-end groups that it issued for the job.
+
+Block load control
+   The dispatcher grants the next load when no load is in progress, every group of
+   the job that used the loaded block has issued, the groups of that block tag
+   have all popped, and no lane reports ``rd_busy``. The grant is registered.
+
+Block stage
+-----------
+
+The centre register hands each valid block word to the block stage when the
+engine is out of reset and enabled. A word counter numbers the words 0 to 7. The
+FIFO takes a word in every cycle in which it has room or a word leaves it. A
+block is staged when the FIFO holds eight words and its counter has seen word 7.
+A load starts in the cycle in which a block is staged and the dispatcher's grant
+is high. It sends one word a cycle on the register-file write bus for eight
+cycles, with the word index and the block's tag, and counts the blocks started
+and loaded.
+
+Collection and tracker
+----------------------
+
+Each half of the engine (columns 0 to 3 in the west, 4 to 7 in the east) has a
+chain of four collection stages, one per tile column, from the outer column to
+the centre. A stage has an even slot and an odd slot. A slot loads only when it is
+empty, from its upstream slot or from a lane of its column whose row has that
+parity, round robin between the upstream slot and the column's lanes. The
+innermost stage of each chain feeds the tracker. No ready signal crosses more
+than one stage.
+
+For each parity the tracker takes one row a cycle, round robin between the two
+chains, and writes it into that parity's SRAM pair at address {buffer tag, row
+bits 5:1}. The first SRAM of a pair holds vectors 0 and 1, the second vectors 2
+and 3. The write sets the row's presence bit.
+
+The tracker releases pair p of the oldest window when both rows are present, or
+when row 2p is the job's last row and is present. It reads the four SRAMs at
+{buffer, p}, and the data arrives one cycle later in a two-entry output skid
+buffer that drives the result port. A read is started only when the skid buffer
+has room for it. After the window's last pair (pair 31, or the pair of the job's
+last row) it frees the buffer and tells the dispatcher. The job's row count from
+the dispatcher always arrives before the job's last row is written, because the
+group that carries job end issues before every row's last result.
+
+The job-end beat of job j waits, before its read, while a complete block is
+staged and not yet started and that block is block j+1.
+
+Pipeline timing
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Cycles
+   * - Chain word, west pin to east pin
+     - 3
+   * - Weight beat accepted to group bus
+     - at least 2
+   * - Group bus to FIFO write
+     - 1
+   * - Nonzero in L0 to result register
+     - 4
+   * - Last read of a block to first read of the next (job switch)
+     - see Job switch
+
+Job switch
+----------
+
+The last read of job j's block and the first read of job j+1's block are
+separated by the flag latency (``rd_busy`` in the tile, its spine register, the
+registered grant) and the eight write cycles. The exact figure, and the gap that
+you see at the result port, are given with the testbench's measurement.
+
+Throughput
+----------
+
+A lane takes one nonzero a cycle, so 32 lanes take up to 32 nonzeros (128 MACs) a
+cycle, less the job switch at each block. The workload figure of at least 28
+nonzeros per cycle holds when the host orders the stream as follows.
+
+1. Rows are sent in full groups of eight nonzeros, except a row's last group.
+2. Within each 64-row window, rows are sent in order of descending nonzero
+   count, so that the window's longest rows open first and the window is released
+   before window w+2 needs its buffer.
+3. A row's consecutive groups are at least eight slots' worth of time apart, so
+   that the lane never waits for its next group.
+4. A new row is opened only where an ended row has freed a lane.
+5. Block j+1 is sent before job j ends.
+
+The engine stays correct without these conditions.
+
+Floorplan and clocking
+----------------------
+
+The engine is a comb. Eight tiles stand in a south row and eight in a north row,
+and the north row is mirrored about the x axis so that every tile's pin edge faces
+a central east-west spine. The spine holds all engine logic, with the dispatcher,
+tracker and SRAMs at its centre and the collection stages under the tile columns.
+The group bus and the register-file write bus run east-west on M6 over the tile
+rows near the spine and drop to the tile pins. The weight stream and the result
+port cross the tile rows north-south on M7. The die is a 3:2 rectangle, wide east
+to west, and its width is a multiple of 1.728 um, so that the chip's reserved
+M7 tracks (one in three, counted from the west edge) line up across abutted
+engines.
+
+The clock enters at the centre of the south edge, runs north to the spine centre,
+and branches east and west to the sixteen tile clock pins and the spine's own
+registers. The tile's tree is budgeted at 200 ps from its clock pin, the engine's
+trunk at 350 ps to the tile pins, within the insertion cap of 595 ps and the skew
+cap of 100 ps measured flat across both levels.
+
+Every flop is a scan flop. Each tile has three chains of at most 2,000 flops, each
+brought out as an engine chain, and the spine has eight. Shift runs at 100 MHz,
+and the clock gates pass the clock while ``scan_en`` is high.
