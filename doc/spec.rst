@@ -186,8 +186,8 @@ strap. Lane l of the tile (l = 0 or 1) is engine lane 2t+l.
    * - ``rd_busy``
      - out
      - 2
-     - Lane l's stage L1 held a nonzero of the register file's current tag in the
-       previous cycle.
+     - Lane l's stage L1 holds a nonzero that still has to read the loaded block
+       or the block being loaded.
    * - ``res_valid``
      - out
      - 2
@@ -261,15 +261,20 @@ Lane
    index and the buffer tag go into the result register instead.
 
    The pipeline stalls as one when L3 holds a last nonzero and the result register
-   is still full, and L0 to L2 also stall while L1 holds. A stalled stage keeps
-   its content. The result register empties in a cycle in which ``res_ready`` is
-   high.
+   is still full and not emptied in that cycle. While L1 holds for its tag, L0
+   stalls behind it and L2 takes a bubble, so that the old job's last nonzeros
+   finish while the new job waits for its block. A stalled stage keeps its
+   content. The result register empties in a cycle in which ``res_ready`` is high.
 
-   ``rd_busy`` is registered from (L1 valid and L1 tag equal to the register
-   file's tag). ``pop`` is registered at the edge at which the last nonzero enters
-   L1. At any cycle, the groups counted as not yet popped and the nonzeros
-   flagged by ``rd_busy`` together cover every read of the current block that
-   is still to come.
+   ``pop`` is registered at the edge at which the group's last nonzero enters L1.
+   ``rd_busy`` is registered at the same edge from the next content of L1: it is
+   high when L1 will hold a nonzero whose tag equals the register file's tag, or
+   equals the tag of a block whose words are being written. At every cycle the
+   groups not yet popped and the nonzeros flagged by ``rd_busy`` therefore cover
+   every read of the loaded block, and of a block being loaded, that is still to
+   come. A flag that lags L1 by a cycle would let a stalled read be overwritten,
+   and one that ignores the block being loaded would let the next load start under
+   a nonzero that waits for the current one.
 
 Dispatcher
 ----------
