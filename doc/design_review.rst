@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan of Olathe-SAE was reviewed against its requirements before design work
+began, by working concrete cases through it. Each row below is a fault that a case
+showed, the fix that the specification now carries, and the test or run that
+covers it. The case numbers R1 to R9 come from the first review, S1 to S3 from a
+second review of the plan, and D1 onward from the design work itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every lane holds an open row. One beat ends row A in slot 0 and opens row B
+       in slot 1. Issued whole, the beat waits for a lane that only A's end can
+       free, so the engine deadlocks on a legal stream. A beat that ends window w
+       and opens window w+2 deadlocks the same way.
+     - high
+     - Slots issue in order up to the first that must wait, and the skid buffer
+       keeps a mask of the slots already issued. The open-row rule is counted slot
+       by slot.
+     - Murphi model (whole-beat variant deadlocks); bench run ``test=open32``.
+   * - R2
+     - A beat holds job 4's last group and job 5's first rows. Job 5 is computed
+       against block 4, and a job-5 row with the index of an open job-4 row is
+       taken as a hit.
+     - high
+     - Every group carries a block tag. The row lookup compares tag and index, and
+       L1 holds while the tag differs from the register file's.
+     - Bench run ``test=jobs`` (boundary in every slot, equal indices across it).
+   * - R3
+     - Blocks 0 and 1 are sent back to back after reset. Block 1 finds a one-block
+       stage still full and is dropped, and every later job uses the wrong block.
+     - high
+     - An eight-word FIFO that takes a word whenever one leaves. The load starts in
+       the cycle the block is staged if the grant is up. Job j's end beat waits
+       for the start of block j+1's load when that block is staged.
+     - Bench run ``test=blocks`` (back to back, late block with the next directly
+       behind, a real overrun).
+   * - R4
+     - Candidate lists chosen from stale state and masked for two cycles leave an
+       empty list on every second beat of a run of new rows (26.3 nonzeros per
+       cycle at 32-nonzero rows).
+     - high
+     - Each list is chosen from the lanes that are not on the list in use, with no
+       further mask.
+     - Bench runs ``test=workload`` and ``test=newrows`` (eight beats of four new
+       rows, one beat a cycle).
+   * - R5
+     - Draining every lane before a load costs 13 to 21 cycles a job, which holds a
+       one-window job at 40 nonzeros to 27.5 nonzeros per cycle.
+     - medium
+     - The next job's groups flow into the FIFOs during the switch. The load
+       starts once every lane has made its last read of the old block.
+     - Bench run ``test=newrows`` measures the switch gap at the result port.
+   * - R6
+     - A new row waits for the lane whose row just ended to pop its last group, so
+       a legal stream can hold the engine to 24 nonzeros per cycle.
+     - medium
+     - The specification states the host ordering under which the throughput
+       holds. The workload keeps it, and the engine stays correct without it.
+     - Bench runs ``test=workload`` and ``test=spacing``.
+   * - R7
+     - Both collection chains deliver an even row in one cycle, and the tracker
+       writes one. The other is lost.
+     - medium
+     - Both chains are valid/ready pipelines, arbitrated round robin for each
+       parity at the tracker, and the losing chain waits.
+     - Bench run ``test=spacing`` (equal rows finishing together in both halves).
+   * - R8
+     - In a 40 um spine the long east-west buses take 94% of the M4 and M6 tracks,
+       and the SRAMs block M1 to M4 at the centre.
+     - high
+     - The broadcast buses run on M6 over the tile rows near the spine. The spine
+       keeps the collection chains and its own logic.
+     - Engine global route with no overflow, and its congestion map in the run
+       record.
+   * - R9
+     - The engine-level units need about 25,000 cells, not the 16,000 that the
+       plan carried.
+     - low
+     - The unit table is corrected at the first synthesis, and the spine is sized
+       from the real figure.
+     - First synthesis cell count per unit, in the specification and the run record.
+   * - S1
+     - Jobs 0, 1 and 2 have one row each and block 1 is late. Job 0 ends, so both
+       windows are free. Job 2 (tag 0) reaches a lane whose register file still
+       holds block 0 (tag 0), matches, and returns wrong sums without ``err``.
+     - high
+     - The job gate. A group of job j issues only after block j-1 is loaded in
+       every tile, so only two consecutive jobs meet a tag comparison.
+     - Murphi model (variant without the gate shows the fault); bench run
+       ``test=jobs`` (one-row jobs with a late block).
+   * - S2
+     - Engine 5 is reset in mid-traffic. If its chain registers are reset, every
+       engine east of it loses block words and its later jobs use the wrong
+       blocks.
+     - high
+     - The chain registers hold no reset and forward every word during reset.
+       Only capture and configuration are suppressed. The array's power-up reset
+       is 200 cycles, long enough to flush the chain through 64 engines.
+     - Bench run ``test=reset`` (chain latency checked through a reset).
+   * - S3
+     - Windows sorted by ascending count release window w only about 22 cycles after
+       window w+2 wants to open, which holds the workload near 25 nonzeros per cycle.
+     - medium
+     - The throughput conditions require descending counts within each window, and
+       the workload is ordered so.
+     - Bench run ``test=workload``.
+   * - D1
+     - Block j+1 fills the FIFO in cycle t and block j+2 follows back to back. A
+       load that starts a cycle or two after the FIFO is full drops j+2's first
+       word.
+     - high
+     - The grant is registered ahead of time, and the load starts in the cycle in
+       which the FIFO becomes full, so the arriving word is taken as the first
+       leaves.
+     - Bench run ``test=blocks``.
+   * - D2
+     - The tracker must know which window is a job's last before that window's rows
+       are all present, or the job-end flag can be lost.
+     - medium
+     - The dispatcher sends the job's row count when the job-end group issues,
+       which is before every row of the job has finished.
+     - Bench runs ``test=jobs`` and ``test=workload`` (job end on every job's last
+       beat).
