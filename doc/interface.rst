@@ -282,8 +282,10 @@ block word with ``act_in_first`` high is captured as block 0.
 Errors
 ------
 
-``err`` rises in the cycle after any of these events and stays high until
-``ERR_CLEAR`` or reset.
+``err`` rises within four cycles of any of these events and stays high until
+``ERR_CLEAR`` or reset. A weight event counts from the cycle in which the beat is
+accepted or its offending slot is first in line, a chain event from the cycle in
+which the word enters.
 
 .. list-table::
    :header-rows: 1

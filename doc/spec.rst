@@ -295,7 +295,10 @@ Issue
    still counts.
 
    Each slot's job is the current job plus the number of job ends in the earlier
-   slots of the beat. Its block tag is that job's parity.
+   slots of the beat. Its block tag is that job's parity, fixed when the beat is
+   accepted. At most one job-end group issues in a cycle, so a second job end in
+   the same cycle waits for the next. Empty slots wait for the job gate like any
+   other group.
 
    The row lookup compares the slot's block tag and row index with the open row of
    every lane. A hit names the lane that holds the row, and the slot needs a credit
@@ -327,7 +330,9 @@ Open rows
 
 Candidate list
    In each cycle the candidate unit chooses the next list from the eligible lanes
-   that are not on the list in use. It takes up to four lanes with the fewest
+   that are not on the list in use. It reads the state at the start of the cycle,
+   which holds the issues up to the previous cycle and the pops registered up to
+   then. It takes up to four lanes with the fewest
    queued nonzeros, ties to the lower lane number, in that order. The new list is
    in use from the next cycle, and entries that the current list did not use are
    dropped. A lane on a list cannot lose its eligibility before its list is used,
