@@ -155,8 +155,8 @@ slot 0 comes first in stream order.
    * - 127:118
      - The row's original index within its job, 0 to 1023.
 
-A group with count 0 and row end low is an empty slot. The engine skips it, but
-its job-end bit still counts. A row with no nonzeros is sent as one group with
+A group with count 0 and row end low is an empty slot. The engine skips it. An
+empty slot never carries job end. A row with no nonzeros is sent as one group with
 count 0 and row end high, and its result is zero. A row's last group can also
 have count 0 and row end high.
 
@@ -170,13 +170,15 @@ so, and its results are then undefined until the next reset.
 2. At most 32 rows are open at any point of the stream, counted slot by slot. A
    row is open from its first group up to and including its row-end group.
    A row-end group closes its row before the next slot opens another.
-3. The rows of a job are a permutation of 0 to N-1, with N at most 1024.
-   Rows are reordered only within aligned 64-row windows (rows 64w to 64w+63).
+3. The rows of a job are a permutation of 0 to N-1, with N from 1 to 1024.
+   Rows are reordered only within aligned 64-row windows (rows 64w to 64w+63),
+   so every row of window w starts before any row of window w+1 starts. Groups of
+   rows already open may still interleave.
 4. No group of window w+2 comes before the last group of window w. Windows are
    counted across jobs, so the first window of job j+1 follows the last window of
    job j.
-5. The job's last group in stream order carries job end. A job boundary may fall
-   anywhere in a beat.
+5. The job's last group in stream order carries job end, and that group is a
+   row-end group. A job boundary may fall anywhere in a beat.
 
 Activation chain
 ----------------

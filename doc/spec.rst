@@ -314,7 +314,11 @@ Issue
    window's buffer tag. A new row of another window opens a window, which needs
    fewer than two windows in flight, and at most one window opens in a cycle.
    A window's identity is its job's block tag and its index within the job
-   (row index bits 9:6).
+   (row index bits 9:6). A new row matches only a window that is in flight and
+   not yet closed, and a window closes when 64 of its rows have ended or when its
+   job's end has issued. Without that rule a row of job j+2 would match a window
+   of job j, which has the same tag and index, while job j's window waits for
+   release.
 
 Credits and counts
    Each lane has a credit counter (0 to 2, reset 2), decremented on issue and
@@ -388,7 +392,8 @@ buffer that drives the result port. A read is started only when the skid buffer
 has room for it. After the window's last pair (pair 31, or the pair of the job's
 last row) it frees the buffer and tells the dispatcher. The job's row count from
 the dispatcher always arrives before the job's last row is written, because the
-group that carries job end issues before every row's last result.
+group that carries job end is a row-end group, and issues before the last
+result of every row of the job.
 
 The job-end beat of job j waits, before its read, while a complete block is
 staged and not yet started and that block is block j+1.
