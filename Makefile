@@ -1,0 +1,119 @@
+# Olathe-SAE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BLOCK ?= sae_tile
+BUILD ?= build
+OUT := $(BUILD)/$(BLOCK)
+
+# Sources and constraints by block
+RTL_sae_tile := rtl/sae_tile.sv rtl/sae_lane.sv rtl/sae_regfile.sv rtl/sae_clock_gate.sv
+SDC_sae_tile := constraints/sae_tile.sdc
+
+RTL_FILES ?= $(RTL_$(BLOCK))
+SDC_FILE ?= $(SDC_$(BLOCK))
+MACRO_LIBS ?= $(MACRO_LIBS_$(BLOCK))
+BLACKBOXES ?= $(BLACKBOXES_$(BLOCK))
+
+export BLOCK RTL_FILES SDC_FILE MACRO_LIBS BLACKBOXES
+export RESULTS_DIR := $(abspath $(OUT))
+export FLOW_HOME ?= /opt/orfs/flow
+export SCAN_EN_FREE := 1
+
+include tools/tools.mk
+
+FLOW_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan_swap.tcl \
+    flow/common/scan_stitch.tcl flow/common/report_cells.tcl flow/$(BLOCK)/setup.tcl
+
+.PHONY: synth floorplan pdn place cts route eco views check-floorplan ci-flow equivalence clean-block FORCE
+
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.odb
+pdn: $(OUT)/pdn.odb
+place: $(OUT)/place.odb
+cts: $(OUT)/cts.odb
+route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
+views: $(OUT)/views/$(BLOCK).lef
+
+# A stage key holds the hash of the stage's inputs and is rewritten only when
+# that changes, so a stage runs again on new content, never on a new date.
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+# Synthesis
+$(OUT)/synth.key: FORCE
+	$(call stage_key,$(RTL_FILES) $(SDC_FILE) $(MACRO_LIBS) tools/synth.tcl flow/common/platform.tcl,$(BLOCK) $(BLACKBOXES))
+
+$(OUT)/synth.v: $(OUT)/synth.key
+	$(run_synthesis)
+
+# Layout stages, each from the database of the one before
+$(OUT)/floorplan.key: $(OUT)/synth.v FORCE
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/floorplan.tcl)
+
+$(OUT)/floorplan.odb: $(OUT)/floorplan.key
+	$(call run_layout,flow/$(BLOCK)/floorplan.tcl,floorplan)
+
+$(OUT)/pdn.key: $(OUT)/floorplan.odb FORCE
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/pdn.tcl)
+
+$(OUT)/pdn.odb: $(OUT)/pdn.key
+	$(call run_layout,flow/$(BLOCK)/pdn.tcl,pdn)
+
+$(OUT)/place.key: $(OUT)/pdn.odb FORCE
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/place.tcl)
+
+$(OUT)/place.odb: $(OUT)/place.key
+	$(call run_layout,flow/$(BLOCK)/place.tcl,place)
+
+$(OUT)/cts.key: $(OUT)/place.odb FORCE
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/clock.tcl)
+
+$(OUT)/cts.odb: $(OUT)/cts.key
+	$(call run_layout,flow/$(BLOCK)/clock.tcl,cts)
+
+$(OUT)/route.key: $(OUT)/cts.odb FORCE
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/route.tcl)
+
+$(OUT)/route.odb: $(OUT)/route.key
+	$(call run_layout,flow/$(BLOCK)/route.tcl,route)
+
+$(OUT)/eco.key: $(OUT)/route.odb FORCE
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/eco.tcl)
+
+$(OUT)/eco.odb: $(OUT)/eco.key
+	$(call run_layout,flow/$(BLOCK)/eco.tcl,eco)
+
+# Abstract and timing views, from the placed block unless VIEW_STAGE names another
+VIEW_STAGE ?= place
+export VIEW_STAGE
+
+$(OUT)/views.key: $(OUT)/$(VIEW_STAGE).odb FORCE
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/views.tcl,$(VIEW_STAGE))
+
+$(OUT)/views/$(BLOCK).lef: $(OUT)/views.key
+	$(run_views)
+
+# Floorplan and scan targets of the placed tile
+check-floorplan: $(OUT)/place.odb
+	$(call run_layout,scripts/check_tile_floorplan.tcl,check_floorplan)
+
+# CI: the flow through placement, its checks, then equivalence with the RTL
+ci-flow: $(OUT)/place.odb
+	$(call run_layout,flow/common/ci_checks.tcl,ci_checks)
+	$(MAKE) check-floorplan
+	$(MAKE) equivalence
+
+equivalence: $(OUT)/place.odb
+	$(run_equivalence)
+
+clean-block:
+	rm -rf $(OUT)
+
+FORCE:
