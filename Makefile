@@ -27,7 +27,9 @@ include tools/tools.mk
 FLOW_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan_swap.tcl \
     flow/common/scan_stitch.tcl flow/common/report_cells.tcl flow/$(BLOCK)/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route eco views check-floorplan ci-flow equivalence clean-block FORCE
+include flow/sae_engine/engine.mk
+
+.PHONY: model synth floorplan pdn place cts route eco views check-floorplan ci-flow equivalence clean-block FORCE
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
@@ -112,6 +114,10 @@ ci-flow: $(OUT)/place.odb
 
 equivalence: $(OUT)/place.odb
 	$(run_equivalence)
+
+# Protocol model runs, outside CI
+model:
+	model/murphi/run.sh
 
 clean-block:
 	rm -rf $(OUT)

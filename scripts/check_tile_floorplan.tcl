@@ -55,8 +55,8 @@ foreach bterm [$check_block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [[$box getTechLayer] getName]
-            if {[$box yMin] != [$die yMin] || $layer ni $pin_layers} {
-                lappend failures "pin [$bterm getName] is on $layer at ([$box xMin], [$box yMin]), not on the south edge on $pin_layers"
+            if {[$box yMax] != [$die yMax] || $layer ni $pin_layers} {
+                lappend failures "pin [$bterm getName] is on $layer at ([$box xMin], [$box yMin]), not on the north edge on $pin_layers"
             }
         }
     }
