@@ -10,8 +10,7 @@ read_lef $::env(TILE_LEF)
 read_def $::env(LAYOUT_DEF)
 
 # Hide the power grid and the M7 track obstructions, which cover the cells
-set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 900}]
-save_image -width $width \
+save_image -resolution 0.35 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Blockages/Routing false} \
