@@ -115,6 +115,32 @@ ci-flow: $(OUT)/place.odb
 equivalence: $(OUT)/place.odb
 	$(run_equivalence)
 
+# Continuous integration: function at both levels, the tile through placement
+# with its checks and equivalence, the early constraint checks of both levels,
+# and the engine's floorplan check
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function
+	$(MAKE) BLOCK=sae_tile ci-flow
+	$(MAKE) ci-early
+	$(MAKE) engine-check-test
+	$(MAKE) BLOCK=sae_engine place
+	$(MAKE) engine-check
+	@echo "ci: all steps passed"
+
+ci-function:
+	$(SIGNOFF) run signoff/sae_engine.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci-engine-function
+	$(SIGNOFF) run signoff/sae_tile.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci-tile-function
+
+ci-early:
+	$(MAKE) BLOCK=sae_tile views
+	$(MAKE) BLOCK=sae_engine synth
+	$(SIGNOFF) run signoff/sae_tile.toml --early $(BUILD)/sae_tile/place.def -j 8 --out $(SIGNOFF_OUT)/ci-tile-early
+	$(SIGNOFF) run signoff/sae_engine.toml --early $(BUILD)/sae_engine/synth.v -j 8 --out $(SIGNOFF_OUT)/ci-engine-early
+
 # Protocol model runs, outside CI
 model:
 	model/murphi/run.sh

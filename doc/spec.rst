@@ -423,8 +423,10 @@ Job switch
 
 The last read of job j's block and the first read of job j+1's block are
 separated by the flag latency (``rd_busy`` in the tile, its spine register, the
-registered grant) and the eight write cycles. The exact figure, and the gap that
-you see at the result port, are given with the testbench's measurement.
+registered grant) and the eight write cycles. At the result port you see the
+switch as a gap of exactly 7 cycles between the last beat of job j and the first
+beat of job j+1, in the directed case where both jobs have rows of equal length
+and block j+1 is staged early. Within a job the same case leaves no gap.
 
 Throughput
 ----------
@@ -444,6 +446,76 @@ nonzeros per cycle holds when the host orders the stream as follows.
 
 The engine stays correct without these conditions.
 
+Size
+----
+
+The first synthesis at SS (LVT with SLVT where timing needs it, every register
+kept) gives the figures below. The tile is less than half of the plan's
+estimate, because the register file's read ports and the lanes map to fewer
+cells than planned. The engine-level units are larger than planned, mainly the
+dispatcher's candidate selection and issue logic and the eight collection
+stages. The design is neither padded nor cut to meet the estimates, and
+``LANES`` stays at 32, since the throughput bar of 28 nonzeros per cycle is 87.5%
+of 32 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Unit
+     - Level
+     - Cells
+     - Plan
+   * - Register file
+     - tile
+     - 4,118
+     - 6,500
+   * - Lane (each of two)
+     - tile
+     - 3,092
+     - 5,500
+   * - Group capture and reset
+     - tile
+     - 548
+     - 1,500
+   * - Tile, synthesized
+     - tile
+     - 10,856
+     - 19,500
+   * - Tile, routed
+     - tile
+     - 13,934
+     - 26,000
+   * - Dispatcher (with candidates, 7,160)
+     - engine
+     - 21,257
+     - 8,000
+   * - Collection, eight stages
+     - engine
+     - 11,600
+     - 5,000
+   * - Block stage
+     - engine
+     - 6,294
+     - 4,000
+   * - Tracker
+     - engine
+     - 3,602
+     - 2,500
+   * - Chain and configuration
+     - engine
+     - 1,576
+     - 1,100
+   * - Engine level, synthesized
+     - engine
+     - 44,270
+     - 22,000
+
+The unit figures come from synthesis of each unit alone and the level figures
+from the flow's synthesis of each level. At placement the engine level holds
+70,116 cells, buffers included, so the whole engine holds about 293,000 placed
+cells against the requirement's estimate of 432,000.
+
 Floorplan and clocking
 ----------------------
 
@@ -457,6 +529,20 @@ port cross the tile rows north-south on M7. The die is a 3:2 rectangle, wide eas
 to west, and its width is a multiple of 1.728 um, so that the chip's reserved
 M7 tracks (one in three, counted from the west edge) line up across abutted
 engines.
+
+The tile's outline is derived from its cell area. The core is the synthesized
+area with scan flops and a buffer on every port, plus 4% for growth, over the
+58% utilization target. Solved for a 3:2 engine with 4 um channels, a 48 um spine,
+2 um gaps and 5 um margins, this gives a tile 41.7 um wide, whose north edge
+cannot hold the tile's 1,077 pins at one pin every two tracks on M3 and M5. The
+tile is therefore made wider and lower until its pins fit, which gives a die of
+49.464 x 79.380 um (a core of 49.464 x 78.300 um with two rows of margin above
+and below). The engine is then 435.456 x 290.520 um (252 times 1.728 um wide,
+a ratio of 1.499), with channels of 4.1 um and a spine of 121 um between the tile
+rows. The spine is taller than its logic needs, because the pin-bound tile row
+is shorter than the 3:2 outline allows. The south row stands in its native
+orientation and the north row is mirrored about the x axis (MX), so that both
+rows face the spine with their pin edges.
 
 The clock enters at the centre of the south edge, runs north to the spine centre,
 and branches east and west to the sixteen tile clock pins and the spine's own
