@@ -130,3 +130,33 @@ second review of the plan, and D1 onward from the design work itself.
        which is before every row of the job has finished.
      - Bench runs ``test=jobs`` and ``test=workload`` (job end on every job's last
        beat).
+   * - D3
+     - Jobs 0, 1 and 2 have one row each and the result port is held. Job 2's row
+       has the tag and window index of job 0's window, which is still in flight,
+       so it joins that window and the count of windows in flight goes wrong.
+     - high
+     - A new row matches only a window that is in flight and not yet closed.
+     - Murphi model (variant ``window_match_any_job`` shows the fault).
+   * - D4
+     - Job end is carried by an empty slot that arrives long after the job's last
+       row. The tracker releases the job's last pair without the job-end flag,
+       because it does not yet know the row count.
+     - medium
+     - Job end must be carried by a row-end group, which is a stream rule.
+     - Murphi model (variant ``job_end_on_empty`` shows the fault).
+   * - D5
+     - A nonzero enters L1 after a bubble and is already counted as popped, but a
+       ``rd_busy`` that lags L1 by a cycle does not flag it yet. A stall then keeps
+       its read pending while the next load overwrites the register file.
+     - high
+     - ``rd_busy`` is registered from L1's next content, and also flags a nonzero
+       that waits for the block being loaded.
+     - Tile unit runs with a loader that acts at once (4 of 12 failed before the
+       fix); bench runs ``test=jobs`` and ``test=workload``.
+   * - D6
+     - With L0 to L2 stalled while L1 waits for its block, job j's last nonzero
+       waits in L2 for block j+1, and a host that sends block j+1 only after job
+       j's results deadlocks.
+     - high
+     - L2 takes a bubble while L1 holds.
+     - Tile unit runs; bench run ``test=blocks`` (late block).

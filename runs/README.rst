@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Setup slack is at SS with
+5% derates and 30 ps of uncertainty, hold at FF. Placement figures use ideal
+clocks. Area is the standard-cell area of the level, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 10 10 10 8 26
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area and cells
+   * - tile-01
+     - placement
+     - +51.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 57.7% of the core, 12,440 cells
+   * - tile-01
+     - routing and ECO
+     - +55.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 61.1% of the core, 13,934 cells
+   * - engine-01
+     - placement
+     - -31.3
+     - -57.0
+     - not timed
+     - not routed
+     - not routed
+     - 9,793 um2, 70,116 cells
