@@ -68,3 +68,27 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Project checks, each logged in $(CHECKS)/logs. The progress lines of a
+# session pass the filter, the tool's own chatter stays in the log.
+CHECK_TIMEOUT ?= 1800
+CHECK_PROGRESS := ^(export|flat|clock|arcs|scan|reset|simulation|Error|ERROR)
+
+# One layout-tool session: $(1) script, $(2) log name, $(3) environment
+define run_check_session
+	@mkdir -p $(CHECKS)/logs
+	@echo "session: $(1) ($(2))"
+	$(3) timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit $(1) 2>&1 | tee $(CHECKS)/logs/$(2).log \
+	    | { grep --line-buffered -E '$(CHECK_PROGRESS)' || true; }
+endef
+
+# One simulation of cell netlists or RTL: $(1) file list, $(2) top, $(3) log
+# name, $(4) defines. Cell models run without their timing blocks, and the
+# run must end with its own PASS line.
+define run_check_sim
+	@mkdir -p $(CHECKS)/logs
+	@echo "simulation: $(2) from $(1) ($(3))"
+	timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) -nospecify --seed 1 $(4) 2>&1 \
+	    | tee $(CHECKS)/logs/$(3).log | { grep --line-buffered -E '$(CHECK_PROGRESS)|PASS' || true; }
+	@grep -q '^[A-Z]* PASS$$' $(CHECKS)/logs/$(3).log
+endef
