@@ -28,8 +28,9 @@ FLOW_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan_sw
     flow/common/scan_stitch.tcl flow/common/report_cells.tcl flow/$(BLOCK)/setup.tcl
 
 include flow/sae_engine/engine.mk
+include scripts/checks.mk
 
-.PHONY: model synth floorplan pdn place cts route eco views check-floorplan ci-flow equivalence clean-block FORCE
+.PHONY: model synth floorplan pdn place cts route eco views final gds check-floorplan ci-flow equivalence clean-block FORCE
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
@@ -39,6 +40,8 @@ cts: $(OUT)/cts.odb
 route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
 views: $(OUT)/views/$(BLOCK).lef
+final: $(OUT)/final.def
+gds: $(OUT)/final.gds
 
 # A stage key holds the hash of the stage's inputs and is rewritten only when
 # that changes, so a stage runs again on new content, never on a new date.
@@ -101,6 +104,48 @@ $(OUT)/views.key: $(OUT)/$(VIEW_STAGE).odb FORCE
 
 $(OUT)/views/$(BLOCK).lef: $(OUT)/views.key
 	$(run_views)
+
+# Final database, DEF and netlist, from the ECO stage unless FINAL_STAGE names another
+FINAL_STAGE ?= eco
+export FINAL_STAGE
+
+$(OUT)/final.key: $(OUT)/$(FINAL_STAGE).odb FORCE
+	$(call stage_key,$< flow/common/setup.tcl flow/common/platform.tcl flow/common/final.tcl,$(FINAL_STAGE))
+
+$(OUT)/final.def: $(OUT)/final.key
+	$(call run_layout,flow/common/final.tcl,final)
+
+# GDS: the kit's cells and each hardened block's own GDS, merged into the final DEF
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The SRAM model has no layout and stays an empty cell, as a black box
+GDS_LEFS_sae_engine := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD)/sae_tile/views/sae_tile.lef
+GDS_MACROS_sae_engine := $(BUILD)/sae_tile/final.gds
+GDS_ALLOW_EMPTY_sae_engine := fakeregfile_.*
+
+GDS_INPUTS := $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_LEFS_$(BLOCK)) $(GDS_MACROS_$(BLOCK))
+
+ifeq ($(BLOCK),sae_engine)
+$(BUILD)/sae_tile/final.gds: FORCE
+	$(MAKE) BLOCK=sae_tile gds
+endif
+
+$(OUT)/gds.key: $(OUT)/final.def $(GDS_MACROS_$(BLOCK)) FORCE
+	$(call stage_key,$(OUT)/final.def $(GDS_INPUTS) scripts/merge_gds.py,$(GDS_ALLOW_EMPTY_$(BLOCK)))
+
+$(OUT)/final.gds: $(OUT)/gds.key
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(OUT)/final.def --tech $(GDS_TECH) \
+	    $(addprefix --lef ,$(GDS_LEFS) $(GDS_LEFS_$(BLOCK))) $(addprefix --cells ,$(GDS_CELLS)) \
+	    $(addprefix --macro ,$(GDS_MACROS_$(BLOCK))) \
+	    $(if $(GDS_ALLOW_EMPTY_$(BLOCK)),--allow-empty '$(GDS_ALLOW_EMPTY_$(BLOCK))') \
+	    --out $@ 2>&1 | tee $(OUT)/logs/gds.log
 
 # Floorplan and scan targets of the placed tile
 check-floorplan: $(OUT)/place.odb

@@ -703,6 +703,34 @@ def check_utilization(tile, lef, settings, report):
                   f"{100 * value:.1f}% of {core:.0f} um2, setting {100 * target:.0f}%, target 58% within 3 points")
 
 
+def logic_cells(design, lef):
+    cells = slvt = 0
+    for comp in design.components.values():
+        master = comp["master"]
+        macro = lef.macros.get(master)
+        if macro is None:
+            raise ReadError(f"no LEF for {master}")
+        if macro["class"] != "CORE" or re.match(r"(TAPCELL|DECAP|FILLER)", master):
+            continue
+        cells += 1
+        slvt += master.endswith("_SL")
+    return cells, slvt
+
+
+def check_slvt(engine, tile, tiles, lef, settings, report):
+    limit = min(float(settings["slvt_limit"]), 0.28)
+    engine_cells, engine_slvt = logic_cells(engine, lef)
+    tile_cells, tile_slvt = logic_cells(tile, lef)
+    total_cells = engine_cells + len(tiles) * tile_cells
+    total_slvt = engine_slvt + len(tiles) * tile_slvt
+    shares = [(level, slvt / cells if cells else 1.0, cells)
+              for level, slvt, cells in (("engine", engine_slvt, engine_cells), ("tile", tile_slvt, tile_cells),
+                                         ("total", total_slvt, total_cells))]
+    report.result("SLVT share", all(share <= limit for _, share, _ in shares),
+                  ", ".join(f"{level} {100 * share:.1f}% of {cells}" for level, share, cells in shares)
+                  + f" (limit {100 * limit:.0f}%)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the engine layout and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--engine-def", required=True)
@@ -723,7 +751,7 @@ def main():
                      "m7_width", "m7_reserved_phase", "signal_layer_max", "scan_chain_max", "spine_chains",
                      "spine_chain_first"):
             setting(engine_settings, name, args.engine_settings)
-        for name in ("utilization", "signal_layers", "scan_chains", "scan_chain_limit"):
+        for name in ("utilization", "signal_layers", "scan_chains", "scan_chain_limit", "slvt_limit"):
             setting(tile_settings, name, args.tile_settings)
         engine_settings.setdefault("tile_master", "sae_tile")
         engine_settings.setdefault("sram_master", "fakeregfile_64x64")
@@ -743,6 +771,7 @@ def main():
         check_layers(engine, engine_settings, lef, report, "engine", "M7", "M9")
         check_layers(tile, tile_settings, lef, report, "tile", "M5", "M5")
         check_reservation(engine, lef, engine_settings, report)
+        check_slvt(engine, tile, tiles, lef, tile_settings, report)
         if "utilization" in args.skip:
             print("SKIP tile utilization", flush=True)
         else:

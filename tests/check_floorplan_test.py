@@ -11,7 +11,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 LEFS = [os.path.join(PLATFORM, name) for name in (
-    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "fakeregfile_64x64.lef")]
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeregfile_64x64.lef")]
 
 DBU = 1000
 TILE_W, TILE_H = 10800, 16200
@@ -217,6 +218,7 @@ def main():
             ("M7 reservation", good_engine.replace("+ ROUTED M7 ( 60112 1000 ) ( 60112 2000 )",
                                                    "+ ROUTED M7 ( 60048 1000 ) ( 60048 2000 )"), good_tile, None),
             ("tile utilization", good_engine, tile_def(rows=14)[0], None),
+            ("SLVT share", good_engine, good_tile.replace("BUFx2_ASAP7_75t_L", "BUFx2_ASAP7_75t_SL"), None),
             ("tile scan chains", good_engine, good_tile.replace("( u_flop_1_0 QN ) ( u_flop_1_1 SI )", "( u_flop_1_0 QN )"), None),
             ("engine scan chains", good_engine.replace("( u_flop_52_0 QN ) ( u_flop_52_1 SI )", "( u_flop_52_0 QN )"), good_tile, None),
             ("input", good_engine.replace("DIEAREA", "DIE"), good_tile, None),

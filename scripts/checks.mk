@@ -1,0 +1,185 @@
+# Project checks of the finished layouts
+
+CHECKS := $(BUILD)/checks
+TILE_FINAL_DEF ?= $(BUILD)/sae_tile/final.def
+ENGINE_FINAL_DEF ?= $(BUILD)/sae_engine/final.def
+TILE_LIB_DIR ?= $(BUILD)/sae_tile/views
+SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+TILE_NETLIST := $(CHECKS)/sae_tile/netlist.v
+TILE_SPEF := $(CHECKS)/sae_tile/parasitics.spef
+ENGINE_NETLIST := $(CHECKS)/sae_engine/netlist.v
+ENGINE_SPEF := $(CHECKS)/sae_engine/parasitics.spef
+CELL_MODELS := $(CHECKS)/cells.v
+SIM_MODELS := $(abspath sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_64x64.sv)
+
+# Limits of the specification's targets
+SCAN_CHAIN_LIMIT := 2000
+INSERTION_LIMIT := 595
+SKEW_LIMIT := 100
+# Output load of the tile constraints, at which the view's arcs are read
+TILE_OUTPUT_LOAD := 5
+
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+CLOCK_CORNERS := SS TT FF
+LIBERTY_CORNERS := SS TT FF
+
+CHECK_TARGETS := check-scan check-reset check-flat-timing check-clock check-liberty check-layout-targets
+
+# Run every check, and report every failure before stopping
+checks:
+	$(MAKE) --no-print-directory --keep-going $(CHECK_TARGETS)
+	@echo "checks: PASS"
+
+# Netlists and parasitics of the finished layouts, written afresh each run
+check-netlists: $(TILE_NETLIST) $(ENGINE_NETLIST)
+check-parasitics: $(TILE_SPEF) $(ENGINE_SPEF)
+
+$(TILE_NETLIST): FORCE
+	@test -f $(TILE_FINAL_DEF) || { echo "check: FAIL no tile layout $(TILE_FINAL_DEF)"; exit 1; }
+	$(call run_check_session,scripts/export_layout.tcl,export_tile_netlist,\
+	    LAYOUT_DEF=$(TILE_FINAL_DEF) EXPORT_DIR=$(@D) EXPORT_KIND=netlist)
+
+$(ENGINE_NETLIST): FORCE
+	@test -f $(ENGINE_FINAL_DEF) || { echo "check: FAIL no engine layout $(ENGINE_FINAL_DEF)"; exit 1; }
+	$(call run_check_session,scripts/export_layout.tcl,export_engine_netlist,\
+	    LAYOUT_DEF=$(ENGINE_FINAL_DEF) EXPORT_DIR=$(@D) EXPORT_KIND=netlist \
+	    MACRO_LEFS="$(TILE_VIEWS)/sae_tile.lef $(SRAM_LEF)")
+
+$(TILE_SPEF): FORCE
+	@test -f $(TILE_FINAL_DEF) || { echo "check: FAIL no tile layout $(TILE_FINAL_DEF)"; exit 1; }
+	$(call run_check_session,scripts/export_layout.tcl,export_tile_parasitics,\
+	    LAYOUT_DEF=$(TILE_FINAL_DEF) EXPORT_DIR=$(@D) EXPORT_KIND=parasitics)
+
+$(ENGINE_SPEF): FORCE
+	@test -f $(ENGINE_FINAL_DEF) || { echo "check: FAIL no engine layout $(ENGINE_FINAL_DEF)"; exit 1; }
+	$(call run_check_session,scripts/export_layout.tcl,export_engine_parasitics,\
+	    LAYOUT_DEF=$(ENGINE_FINAL_DEF) EXPORT_DIR=$(@D) EXPORT_KIND=parasitics MACRO_LEFS="$(TILE_VIEWS)/sae_tile.lef $(SRAM_LEF)")
+
+# Cell models renamed for the flavours in use. The L clock gate comes from
+# sim/, because the kit models only the R one.
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+	    --skip ICGx1_ASAP7_75t_L --out $@
+
+# Scan shift through every chain of the tile, then of the engine
+SCAN_TILE_NETLIST ?= $(TILE_NETLIST)
+
+check-scan: check-scan-tile check-scan-engine
+
+check-scan-tile: $(CELL_MODELS) $(SCAN_TILE_NETLIST)
+	printf '%s\n' $(abspath $(CELL_MODELS)) $(SIM_MODELS) $(abspath $(SCAN_TILE_NETLIST) tests/scan_shift_tb.sv) \
+	    > $(CHECKS)/scan_tile.f
+	$(call run_check_sim,$(CHECKS)/scan_tile.f,scan_shift_tb,scan_tile)
+	$(PYTHON) scripts/check_scan.py --netlist $(SCAN_TILE_NETLIST) --top sae_tile --chains 3 \
+	    --limit $(SCAN_CHAIN_LIMIT) --log $(CHECKS)/logs/scan_tile.log
+
+check-scan-engine: $(CELL_MODELS) $(TILE_NETLIST) $(ENGINE_NETLIST)
+	printf '%s\n' $(abspath $(CELL_MODELS)) $(SIM_MODELS) \
+	    $(abspath $(TILE_NETLIST) $(ENGINE_NETLIST) tests/scan_shift_tb.sv) > $(CHECKS)/scan_engine.f
+	$(call run_check_sim,$(CHECKS)/scan_engine.f,scan_shift_tb,scan_engine,-DENGINE)
+	$(PYTHON) scripts/check_scan.py --netlist $(TILE_NETLIST) --netlist $(ENGINE_NETLIST) --top sae_engine \
+	    --chains 56 --limit $(SCAN_CHAIN_LIMIT) --log $(CHECKS)/logs/scan_engine.log
+
+# Four-state reset of the RTL and of the synthesized netlists
+RESET_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sae_engine.json'))['files']))")
+
+check-reset: check-reset-rtl check-reset-synth
+
+check-reset-rtl:
+	@mkdir -p $(CHECKS)
+	printf '%s\n' $(abspath $(RESET_RTL)) $(SIM_MODELS) $(abspath tests/reset_x_tb.sv) > $(CHECKS)/reset_rtl.f
+	$(call run_check_sim,$(CHECKS)/reset_rtl.f,reset_x_tb,reset_rtl)
+
+check-reset-synth: $(CELL_MODELS)
+	@test -f $(BUILD)/sae_tile/synth.v -a -f $(BUILD)/sae_engine/synth.v \
+	    || { echo "check: FAIL no synthesized netlist of both levels"; exit 1; }
+	printf '%s\n' $(abspath $(CELL_MODELS)) $(SIM_MODELS) \
+	    $(abspath $(BUILD)/sae_tile/synth.v $(BUILD)/sae_engine/synth.v tests/reset_x_tb.sv) > $(CHECKS)/reset_synth.f
+	$(call run_check_sim,$(CHECKS)/reset_synth.f,reset_x_tb,reset_synth)
+
+# Flat timing of both levels in each mode at each corner
+FLAT_ENV = ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF) TILE_NETLIST=$(TILE_NETLIST) \
+    TILE_SPEF=$(TILE_SPEF) EXTRA_SDC=$(FLAT_EXTRA_SDC)
+FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),check-flat-$(mode)-$(corner)))
+
+check-flat-timing: $(FLAT_RUNS)
+
+$(FLAT_RUNS): check-flat-%: $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
+	$(call run_check_session,scripts/flat_timing.tcl,flat_$*,\
+	    $(FLAT_ENV) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	    REPORT_FILE=$(CHECKS)/reports/flat_$*.rpt)
+
+# Clock insertion and skew at every flop, judged at SS and reported elsewhere
+CLOCK_RUNS := $(addprefix check-clock-,$(CLOCK_CORNERS))
+
+check-clock: $(CLOCK_RUNS)
+
+$(CLOCK_RUNS): check-clock-%: $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
+	$(call run_check_session,scripts/clock_insertion.tcl,clock_$*,\
+	    $(FLAT_ENV) CORNER=$* SIGNOFF_MODE=func INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	    CLOCK_JUDGED=$(if $(filter SS,$*),1,0))
+
+# Tile views against the tile's own netlist and parasitics
+LIBERTY_RUNS := $(addprefix check-liberty-,$(LIBERTY_CORNERS))
+LIBERTY_LIB = $(TILE_LIB_DIR)/sae_tile_$(shell echo $* | tr A-Z a-z).lib
+
+check-liberty: $(LIBERTY_RUNS)
+
+$(LIBERTY_RUNS): check-liberty-%: $(TILE_NETLIST) $(TILE_SPEF)
+	@mkdir -p $(CHECKS)/reports
+	$(call run_check_session,scripts/tile_arcs.tcl,arcs_$*,\
+	    CORNER=$* TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) ARCS_FILE=$(CHECKS)/reports/arcs_$*.csv)
+	$(PYTHON) scripts/check_liberty.py --lib $(LIBERTY_LIB) --arcs $(CHECKS)/reports/arcs_$*.csv \
+	    --load $(TILE_OUTPUT_LOAD) --report $(CHECKS)/reports/liberty_$*.csv
+
+# Floorplan, pin, layer, scan, SLVT and utilization targets of the final layouts
+check-layout-targets:
+	@test -f $(ENGINE_FINAL_DEF) -a -f $(TILE_FINAL_DEF) || { echo "check: FAIL no final layout of both levels"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --engine-def $(ENGINE_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) \
+	    $(addprefix --lef ,$(ENGINE_CHECK_LEFS)) \
+	    --engine-settings flow/sae_engine/setup.tcl --tile-settings flow/sae_tile/setup.tcl
+
+# Each check on an input that it must refuse. The flat and clock cases need
+# both finished layouts.
+CHECK_CASES := $(CHECKS)/cases
+SUBMAKE := $(MAKE) --no-print-directory
+
+checks-test: checks-test-scan checks-test-reset checks-test-liberty checks-test-flat checks-test-layout
+	@echo "test: every check refuses its bad input"
+
+checks-test-scan:
+	@mkdir -p $(CHECK_CASES)
+	@echo "test: scan check on a tile with a flop off its chains"
+	! $(SUBMAKE) check-scan-tile SCAN_TILE_NETLIST=tests/cases/scan_broken_tile.v > $(CHECK_CASES)/scan.txt 2>&1
+	grep 'FAIL 1 flops have no scan input' $(CHECK_CASES)/scan.txt
+
+checks-test-reset:
+	@mkdir -p $(CHECK_CASES)
+	@echo "test: reset check on an engine with an unreset error flag"
+	! $(SUBMAKE) check-reset-rtl RESET_RTL=tests/cases/reset_x_engine.sv > $(CHECK_CASES)/reset.txt 2>&1
+	grep -m1 'reset: FAIL cycle 8:' $(CHECKS)/logs/reset_rtl.log
+
+checks-test-liberty:
+	@mkdir -p $(CHECK_CASES)
+	@echo "test: liberty check of the fast view against slow-corner timing"
+	! $(SUBMAKE) check-liberty-SS LIBERTY_LIB=$(TILE_LIB_DIR)/sae_tile_ff.lib > $(CHECK_CASES)/liberty.txt 2>&1
+	grep 'arc(s) outside' $(CHECK_CASES)/liberty.txt
+
+checks-test-flat:
+	@mkdir -p $(CHECK_CASES)
+	@echo "test: flat timing with 2 ns of setup uncertainty"
+	! $(SUBMAKE) check-flat-func-SS FLAT_EXTRA_SDC=$(abspath tests/cases/flat_tight.sdc) > $(CHECK_CASES)/flat.txt 2>&1
+	grep 'negative slack in func at SS' $(CHECKS)/logs/flat_func-SS.log
+	@echo "test: clock check with 700 ps of source latency"
+	! $(SUBMAKE) check-clock-SS FLAT_EXTRA_SDC=$(abspath tests/cases/clock_late.sdc) > $(CHECK_CASES)/clock.txt 2>&1
+	grep 'over the limits' $(CHECKS)/logs/clock_SS.log
+
+checks-test-layout:
+	$(PYTHON) tests/check_floorplan_test.py
+
+.PHONY: checks checks-test $(CHECK_TARGETS) check-scan-tile check-scan-engine check-reset-rtl check-reset-synth \
+    check-netlists check-parasitics checks-test-scan checks-test-reset checks-test-liberty checks-test-flat \
+    checks-test-layout $(FLAT_RUNS) $(CLOCK_RUNS) $(LIBERTY_RUNS)
