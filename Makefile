@@ -12,10 +12,12 @@ OUT := $(BUILD)/$(BLOCK)
 RTL_sae_tile := rtl/sae_tile.sv rtl/sae_lane.sv rtl/sae_regfile.sv rtl/sae_clock_gate.sv
 SDC_sae_tile := constraints/sae_tile.sdc
 
-RTL_FILES ?= $(RTL_$(BLOCK))
-SDC_FILE ?= $(SDC_$(BLOCK))
-MACRO_LIBS ?= $(MACRO_LIBS_$(BLOCK))
-BLACKBOXES ?= $(BLACKBOXES_$(BLOCK))
+# Derive these from the block every time, since a sub-make for another block
+# would otherwise take the parent's exported lists from its environment.
+RTL_FILES = $(RTL_$(BLOCK))
+SDC_FILE = $(SDC_$(BLOCK))
+MACRO_LIBS = $(MACRO_LIBS_$(BLOCK))
+BLACKBOXES = $(BLACKBOXES_$(BLOCK))
 
 export BLOCK RTL_FILES SDC_FILE MACRO_LIBS BLACKBOXES
 export RESULTS_DIR := $(abspath $(OUT))
