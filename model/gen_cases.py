@@ -487,6 +487,112 @@ def case_r2_late():
     return case
 
 
+def case_r2_fifo_switch():
+    """The old job's last group reaches an idle lane just as every other lane has drained"""
+    case = Case("r2_fifo_switch", 304)
+    case.enable()
+    case.standard_blocks(2)
+    rows = {r: row_groups(case.rng, r, 3, sizes=[2, 1]) for r in range(32)}
+    late = row_groups(case.rng, 32, 10, sizes=[2, 8])
+    # Read columns 0 to 7 last, which the next load overwrites first
+    late[1].columns = list(range(8))
+    late[1].job_end = True
+
+    # Fill all 32 lanes, then free the lanes of rows 2 and 6, which are lanes 2 and 6
+    # whichever of the two alternating lists the first beat meets
+    seq = [rows[r][0] for r in range(32)] + [rows[2][1], rows[6][1], None, None]
+    case.slots(seq, first_kind=WORDS, first_arg=case.opening_words(), first_delay=20)
+
+    # Open row 32 on lane 2, the lower of the two free lanes
+    case.slots([late[0]], first_delay=20)
+
+    # End the other rows and let them drain, so that only lane 2 holds a group of job 0
+    ending = [rows[r][1] for r in range(32) if r not in (2, 6)]
+    case.slots(ending, first_delay=5)
+    case.slots([late[1]], first_delay=40)
+
+    closing = [row_groups(case.rng, r, case.rng.randrange(1, 9))[0] for r in range(8)]
+    closing[-1].job_end = True
+    case.slots(closing)
+    return case
+
+
+def case_r1_window_stall():
+    """Rows of one nonzero through two free lanes, with the row parity kept over the window boundary"""
+    case = Case("r1_window_stall", 204)
+    case.enable()
+    case.standard_blocks(1)
+    held = {r: row_groups(case.rng, r, 2, sizes=[1, 1]) for r in range(32)}
+
+    # Fill all 32 lanes, then free lanes 1 and 5, which hold rows 1 and 5
+    # whichever of the two alternating lists the first beat meets
+    seq = [held[r][0] for r in range(32)] + [held[1][1], held[5][1], None, None]
+    case.slots(seq, first_kind=WORDS, first_arg=case.opening_words(), first_delay=10)
+
+    # Even rows last in window 0 and first in window 1, so that both lanes stall on
+    # one collection slot while their FIFOs hold rows of the two windows back to back
+    order = list(range(33, 64, 2)) + list(range(32, 64, 2)) + list(range(64, 128, 2)) + list(range(65, 128, 2))
+    case.slots([row_groups(case.rng, r, 1)[0] for r in order], first_delay=10)
+
+    ending = [held[r][1] for r in range(32) if r not in (1, 5)]
+    ending[-1].job_end = True
+    case.slots(ending)
+    return case
+
+
+def case_reset_held():
+    """Every lane holds a group of job 1, which waits for block 1, when reset comes"""
+    case = Case("reset_held", 804)
+    case.enable()
+    case.block(case.new_block())
+    case.new_block()
+    single = row_groups(case.rng, 0, 3)[0]
+    single.job_end = True
+    rows = [row_groups(case.rng, r, 8)[0] for r in range(32)]
+    rows[-1].job_end = True
+    case.slots([single, None, None, None] + rows, first_kind=WORDS, first_arg=case.opening_words(),
+               first_delay=10)
+    return case
+
+
+def choice_case(name, seed, variant):
+    """Lane choice for a new row (row 0) between a loaded lane and an idle or lighter one"""
+    case = Case(name, seed)
+    case.enable()
+    case.standard_blocks(1)
+    probe = row_groups(case.rng, 0, 8)[0]
+    if variant in ("fewest", "tie"):
+        # rows 2 and 4 to 32 fill lanes 0 to 29; rows 1 and 3 take lanes 30 and 31
+        # in one beat, and row 0 goes to the lane with fewer queued nonzeros
+        held = [2] + list(range(4, 33))
+        rows = {r: row_groups(case.rng, r, 9, sizes=[1, 8]) for r in held}
+        lighter = row_groups(case.rng, 1, 3)[0]
+        heavier = row_groups(case.rng, 3, 6 if variant == "fewest" else 3)[0]
+        opening = [rows[r][0] for r in held] + [None, None]
+        seq = opening + [lighter, heavier, None, None, probe]
+        case.slots(seq, first_kind=WORDS, first_arg=case.opening_words(), first_delay=30)
+        closing = [rows[r][1] for r in held]
+    else:
+        # row 1 comes and goes first, so that pair 0 waits only for row 0; rows 2
+        # to 32 then fill all lanes but lane 31, row 2 ends with eight nonzeros,
+        # and row 0 must take the idle lane, not the loaded one
+        held = list(range(2, 33))
+        rows = {r: row_groups(case.rng, r, 9, sizes=[1, 8]) for r in held}
+        case.slots([row_groups(case.rng, 1, 4)[0]], first_kind=WORDS, first_arg=case.opening_words(),
+                   first_delay=30)
+        case.slots([rows[r][0] for r in held], first_delay=20)
+        if variant == "loaded":
+            case.slots([rows[2][1]], first_delay=10)
+            case.slots([probe], first_delay=3)
+        else:
+            case.slots([probe], first_delay=10)
+            case.slots([rows[2][1]], first_delay=3)
+        closing = [rows[r][1] for r in held if r != 2]
+    closing[-1].job_end = True
+    case.slots(closing, first_delay=10)
+    return case
+
+
 def case_r3_late():
     return random_case("r3_late", 402, [70, 70, 70, 70, 70], late={3: 150})
 
@@ -665,13 +771,19 @@ def all_cases():
         case_r1_open(),
         case_r1_window(),
         case_r1_two_windows(),
+        case_r1_window_stall(),
         case_r2_boundary(),
         case_r2_single(),
         case_r2_late(),
+        case_r2_fifo_switch(),
         random_case("r3_b2b", 401, [40, 41, 40], first_delay=0),
         case_r3_late(),
         overrun_case("r3_overrun", 403, 0, ERR_SOON),
         case_r4_open(),
+        choice_case("r4_fewest", 504, "fewest"),
+        choice_case("r4_fewest_tie", 504, "tie"),
+        choice_case("r4_loaded", 505, "loaded"),
+        choice_case("r4_idle", 505, "idle"),
         case_r5("r5_switch", 502, True),
         case_r5("r5_one_job", 502, False),
         random_case("r6_random", 601, [1, 37, 130, 257, 2], empty_rate=0.15),
@@ -680,6 +792,7 @@ def all_cases():
         random_case("reset_small", 803, [300, 200], empty_rate=0.02, counts=[1, 1, 2, 3, 5, 8, 9]),
         planned_case("reset_traffic", 801, [200, 150, 120]),
         random_case("reset_check", 802, [40, 33]),
+        case_reset_held(),
         planned_case("stall_planned", 851, [256, 300]),
         random_case("stall_random", 852, [64, 129, 3]),
         case_cfg("config_a", 861, [40, 24]),

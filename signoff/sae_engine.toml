@@ -2,10 +2,13 @@ include = "signoff/sae_engine.limits.toml"
 design = "designs/sae_engine.json"
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/sae_engine/synth.v"
-def = "build/sae_engine/final.def"
-gds = "build/sae_engine/final.gds"
+synth = "$build/sae_engine/synth.v"
+def = "$build/sae_engine/final.def"
+gds = "$build/sae_engine/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +24,9 @@ model = ["sim/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "sae_tile"
-lef = "build/sae_tile/views/sae_tile.lef"
-gds = "build/sae_tile/final.gds"
-lib = { slow = "build/sae_tile/views/sae_tile_ss.lib", typical = "build/sae_tile/views/sae_tile_tt.lib", fast = "build/sae_tile/views/sae_tile_ff.lib" }
+lef = "$build/sae_tile/views/sae_tile.lef"
+gds = "$build/sae_tile/final.gds"
+lib = { slow = "$build/sae_tile/views/sae_tile_ss.lib", typical = "$build/sae_tile/views/sae_tile_tt.lib", fast = "$build/sae_tile/views/sae_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

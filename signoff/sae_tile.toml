@@ -1,10 +1,13 @@
 include = "signoff/sae_tile.limits.toml"
 design = "designs/sae_tile.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/sae_tile/synth.v"
-def = "build/sae_tile/final.def"
-gds = "build/sae_tile/final.gds"
+synth = "$build/sae_tile/synth.v"
+def = "$build/sae_tile/final.def"
+gds = "$build/sae_tile/final.gds"
 
 [[mode]]
 name = "func"
