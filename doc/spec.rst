@@ -179,10 +179,6 @@ strap. Lane l of the tile (l = 0 or 1) is engine lane 2t+l.
      - out
      - 2
      - Lane l has freed a FIFO entry (one-cycle pulse per group).
-   * - ``pop_tag``
-     - out
-     - 2
-     - Block tag of that group.
    * - ``rd_busy``
      - out
      - 2
@@ -247,8 +243,9 @@ Lane
    nonzero it issued was a row's last. The last flag is set on nonzero count-1
    of a row-end group. A row-end group with count 0 issues one nonzero of value 0
    at column 0 with the last flag set. When L0 passes the last nonzero of the head
-   group (or the zero nonzero), it frees the entry and pulses ``pop`` with the
-   group's block tag. A group with count 0 that does not end its row never reaches
+   group (or the zero nonzero), it frees the entry and pulses ``pop``. The
+   dispatcher keeps a mirror of each lane's FIFO, with the count and block tag of
+   every entry, so the pulse needs no tag. A group with count 0 that does not end its row never reaches
    a lane.
 
    L1 holds while its nonzero's block tag differs from the register file's tag.
@@ -344,8 +341,8 @@ Candidate list
 
 Group bus
    The issued slots, with their lane IDs and tags, are registered onto the group
-   bus. A tile writes them into the FIFO one cycle later. ``pop``,
-   ``pop_tag`` and ``rd_busy`` of every tile pass one register in the spine on the
+   bus. A tile writes them into the FIFO one cycle later. ``pop`` and
+   ``rd_busy`` of every tile pass one register in the spine on the
    way back.
 
 Job end
