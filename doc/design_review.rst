@@ -160,3 +160,12 @@ second review of the plan, and D1 onward from the design work itself.
      - high
      - L2 takes a bubble while L1 holds.
      - Tile unit runs; bench run ``test=blocks`` (late block).
+   * - D7
+     - Sign-off simulates a level's neighbours as RTL from random start states. An
+       invariant assertion in the RTL fires at the first edges, before the reset
+       has reached its module, and fails every gate-level run of the tile.
+     - medium
+     - The RTL holds no state assertions. The testbench checks the same
+       behaviour at the ports in every cycle.
+     - Tile sign-off run tile-full-2 (``gatesim`` passes from three random starts
+       and from all ones).

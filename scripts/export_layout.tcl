@@ -32,6 +32,12 @@ if {$kind eq "netlist"} {
     puts "export: netlist $out_dir/netlist.v"
 } elseif {$kind eq "parasitics"} {
     # The platform's one set of rules serves every corner on ASAP7
+    # Give the cuts the platform's resistances in ohms, which the technology
+    # LEF lacks, or the extractor guesses them from their size (27.7 against 17.2
+    # ohms on V1 to V3) and the tile's high-fanout input nets come out 9 ps slow.
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     set_extraction_rules_file $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $out_dir/parasitics.spef.tmp
