@@ -134,9 +134,12 @@ GDS_ALLOW_EMPTY_sae_engine := fakeregfile_.*
 
 GDS_INPUTS := $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_LEFS_$(BLOCK)) $(GDS_MACROS_$(BLOCK))
 
+# The engine takes the tile's GDS as it stands, like its views. A tile rebuilt
+# from here would leave the engine's layout on the older views.
 ifeq ($(BLOCK),sae_engine)
-$(BUILD)/sae_tile/final.gds: FORCE
-	$(MAKE) BLOCK=sae_tile gds
+$(BUILD)/sae_tile/final.gds:
+	@echo "gds: no $@, build the tile first (make BLOCK=sae_tile gds views VIEW_STAGE=eco)"
+	@exit 1
 endif
 
 $(OUT)/gds.key: $(OUT)/final.def $(GDS_MACROS_$(BLOCK)) FORCE
@@ -187,6 +190,20 @@ ci-early:
 	$(MAKE) BLOCK=sae_engine synth
 	$(SIGNOFF) run signoff/sae_tile.toml --early $(BUILD)/sae_tile/place.def -j 8 --out $(SIGNOFF_OUT)/ci-tile-early
 	$(SIGNOFF) run signoff/sae_engine.toml --early $(BUILD)/sae_engine/synth.v -j 8 --out $(SIGNOFF_OUT)/ci-engine-early
+
+# Whole sign-off: every level from RTL to GDS, the sign-off command on each,
+# then the project's own checks. A failure of one step doesn't stop the next,
+# and the target fails at the end if any step failed.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) BLOCK=sae_tile gds && $(MAKE) BLOCK=sae_tile views VIEW_STAGE=eco || failed="$$failed tile-layout"; \
+	$(SIGNOFF) run signoff/sae_tile.toml -j 8 --out $(SIGNOFF_OUT)/sae_tile || failed="$$failed sae_tile"; \
+	$(MAKE) BLOCK=sae_engine gds VIEW_STAGE=eco || failed="$$failed engine-layout"; \
+	$(SIGNOFF) run signoff/sae_engine.toml -j 8 --out $(SIGNOFF_OUT)/sae_engine || failed="$$failed sae_engine"; \
+	$(MAKE) checks VIEW_STAGE=eco || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Protocol model runs, outside CI
 model:

@@ -22,6 +22,37 @@ def placed_cells(layout, top):
     return found
 
 
+def fixed_vias(def_file):
+    """The DEF's own vias given as rectangles: {name: [(layer, x0, y0, x1, y1)]} in microns."""
+    units = None
+    vias = {}
+    inside = False
+    with open(def_file) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[0] == "VIAS":
+                inside = True
+            elif words[:2] == ["END", "VIAS"]:
+                break
+            elif inside and words[0] == "-" and "RECT" in words:
+                rects = re.findall(r"RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                vias[words[1]] = [(layer, *(int(value) / units for value in corners)) for layer, *corners in rects]
+    if units is None:
+        fail(f"no UNITS line in {def_file}")
+    return vias
+
+
+def layer_numbers(tech_file):
+    """Layer name to (layer, datatype), from the technology's LEF/DEF layer map."""
+    with open(tech_file) as text:
+        pairs = re.findall(r"'(\w+) : (\d+)/(\d+)'", text.read())
+    return {name: (int(layer), int(datatype)) for name, layer, datatype in pairs}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -58,17 +89,48 @@ def main():
     top = tops[0]
     print(f"gds: {top.name} holds {len(placed_cells(layout, top.cell_index()))} masters")
 
+    # Draw the DEF's own vias from their rectangles as the DEF gives them
+    numbers = layer_numbers(args.tech)
+    redrawn = 0
+    for name, rects in fixed_vias(args.def_file).items():
+        cell = layout.cell("VIA_" + name)
+        if cell is None:
+            continue
+        cell.clear()
+        for layer, x0, y0, x1, y1 in rects:
+            if layer not in numbers:
+                fail(f"via {name}: no GDS layer for {layer}")
+            index = layout.layer(*numbers[layer])
+            cell.shapes(index).insert(db.DBox(x0, y0, x1, y1))
+        redrawn += 1
+    print(f"gds: {redrawn} vias redrawn from the DEF")
+
     # Fill the masters from the cell libraries
     for path in args.cells:
         print(f"gds: cells from {path}")
         layout.read(path)
 
     # Replace each hardened block, standard cells and all, by its own GDS
-    overwrite = db.LoadLayoutOptions()
-    overwrite.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    # Every cell below the block's top takes the block's name as a prefix,
+    # because a block's own vias can share a name with the top's and differ in
+    # shape (the tile's VIA45_1_2_58_58 is not the engine's).
     for path in args.macro:
         print(f"gds: block from {path}")
-        layout.read(path, overwrite)
+        block = db.Layout()
+        block.read(path)
+        block_tops = block.top_cells()
+        if len(block_tops) != 1:
+            fail(f"{path} has {len(block_tops)} top cells")
+        block_top = block_tops[0]
+        for cell in block.each_cell():
+            if cell.cell_index() != block_top.cell_index():
+                cell.name = f"{block_top.name}_{cell.name}"
+        target = layout.cell(block_top.name)
+        if target is None:
+            fail(f"the design places no {block_top.name}")
+        target.clear()
+        target.ghost_cell = False
+        target.copy_tree(block_top)
 
     # Drop the library cells that the design does not place
     used = placed_cells(layout, top.cell_index())
