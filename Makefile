@@ -182,8 +182,8 @@ ci: ci-function
 	@echo "ci: all steps passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/sae_engine.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci-engine-function
-	$(SIGNOFF) run signoff/sae_tile.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci-tile-function
+	$(SIGNOFF) run signoff/sae_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-engine-function
+	$(SIGNOFF) run signoff/sae_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-tile-function
 
 ci-early:
 	$(MAKE) BLOCK=sae_tile views

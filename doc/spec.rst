@@ -535,17 +535,25 @@ cannot hold the tile's 1,077 pins at one pin every two tracks on M3 and M5. The
 tile is therefore made wider and lower until its pins fit, which gives a die of
 49.464 x 79.380 um (a core of 49.464 x 78.300 um with two rows of margin above
 and below). The engine is then 435.456 x 290.520 um (252 times 1.728 um wide,
-a ratio of 1.499), with channels of 4.1 um and a spine of 121 um between the tile
-rows. The spine is taller than its logic needs, because the pin-bound tile row
+a ratio of 1.499), with channels of 4.1 um between tiles and 121 um between the
+tile rows. Of these, 4 um on each side are left without rows as routing channels
+for the buses that enter the tiles, because global routing overflowed at the
+spine's south edge with 2 um gaps, so the spine's rows are 113 um tall.
+The spine is taller than its logic needs, because the pin-bound tile row
 is shorter than the 3:2 outline allows. The south row stands in its native
 orientation and the north row is mirrored about the x axis (MX), so that both
 rows face the spine with their pin edges.
 
 The clock enters at the centre of the south edge, runs north to the spine centre,
 and branches east and west to the sixteen tile clock pins and the spine's own
-registers. The tile's tree is budgeted at 200 ps from its clock pin, the engine's
-trunk at 350 ps to the tile pins, within the insertion cap of 595 ps and the skew
-cap of 100 ps measured flat across both levels.
+registers. The trunk is a binary tree of placed buffers along the spine's centre
+line, with one tap per tile column that drives both tiles of the column, and
+reaches the tile clock pins within 4 ps of each other at about 200 ps at SS. The
+tile's own tree adds about 170 ps. The spine's registers hang on a tree of their
+own behind a delay line that places them at the tiles' mean flop arrival. The
+SRAM clock pins are taken off the clock net while the tree is built and joined
+to the nearest register leaf afterwards. The insertion cap of 595 ps and the skew
+cap of 100 ps are measured flat across both levels by the project's own check.
 
 Every flop is a scan flop. Each tile has three chains of at most 2,000 flops, each
 brought out as an engine chain, and the spine has eight. Shift runs at 100 MHz,
