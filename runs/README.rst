@@ -3,7 +3,8 @@ Runs
 
 Each row is a run of the flow that decided something. Setup slack is at SS with
 5% derates and 30 ps of uncertainty, hold at FF. Placement figures use ideal
-clocks. Area is the standard-cell area of the level, macros excluded.
+clocks. Area is the standard-cell area of the level, macros excluded. Runs
+from tile-02 on were made in a clean build folder from the commit they name.
 
 .. list-table::
    :header-rows: 1
@@ -41,3 +42,27 @@ clocks. Area is the standard-cell area of the level, macros excluded.
      - not routed
      - not routed
      - 9,793 um2, 70,116 cells
+   * - tile-02
+     - routing and ECO
+     - +137.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2,331 um2, 13,449 cells
+   * - engine-02
+     - routing and ECO
+     - +40.0
+     - 0
+     - +7.7 (flat)
+     - 0
+     - 0
+     - 9,045 um2, 66,772 cells
+   * - engine-03
+     - routing and ECO
+     - +36.9
+     - 0
+     - see record
+     - 0
+     - 0
+     - 9,049 um2, 66,029 cells
