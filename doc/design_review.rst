@@ -79,8 +79,8 @@ second review of the plan, and D1 onward from the design work itself.
      - high
      - The broadcast buses run on M6 over the tile rows near the spine. The spine
        keeps the collection chains and its own logic.
-     - Engine global route with no overflow, and its congestion map in the run
-       record.
+     - Engine global and detailed route with no overflow and no violations
+       (runs engine-02 and engine-03). The congestion map is not in the record.
    * - R9
      - The engine-level units need about 25,000 cells, not the 16,000 that the
        plan carried.

@@ -92,5 +92,7 @@ Hand-off views
 
 The hand-off holds the GDS, the LEF abstract, Liberty models at SS, TT and FF,
 the scan-inserted netlist, the SPEF and the SDC of both modes. The Makefile
-builds each of them. At this commit only the placed database and the tile's
-routed views exist. The engine's GDS, abstract and models are open.
+builds the GDS and the netlist of both levels, the tile's abstract and models,
+and the SPEF through ``make checks``. The engine's own LEF abstract and Liberty
+models have no target yet, and the engine is not signed off, so the hand-off is
+not complete.

@@ -49,3 +49,9 @@ the drop is 3.70% on VDD at the tiles and 2.44% on VSS at the SRAMs:
 The next step is the rel3 grid with its 34 violations cleared, which needs the
 router's access to the tile pins beside the denser stubs examined, and a buffer
 kept on ``wgt_valid``.
+
+The project's checks all pass on this layout (``reports/checks_engine-03.txt``):
+flat setup +36.9 ps and hold +16.4 ps at SS, hold +7.7 ps at FF, flat clock
+insertion 447.9 ps and skew 50.7 ps at SS, the Liberty views within 2 ps of the
+extracted netlist at SS, TT and FF, 56 scan chains of at most 1,132 flops, and
+3.6% SLVT cells.

@@ -18,55 +18,70 @@ SRAMs at its centre.
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: the specification,
-the reference and protocol models, the RTL at full size, the testbench, the
-constraints of both levels and modes, and both levels placed on the designed
-floorplan at the real clock. The tile is also routed. The engine's clock tree,
-routing, GDS and the whole sign-off runs are open, and so are the project's own
-scan, flat-timing and model-correlation checks. `signoff/pending` lists every
-known miss. The RTL is not frozen.
+The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The engine is
+not signed off. Its whole run passes setup and hold in both modes at every
+corner, LVS, DRC-free routing, the bench, coverage, gate simulation and the
+logic checks, but misses the static IR drop limit (3.7% against the engine's
+1.5%) and one port buffer, and its clock-slew result is in the record of
+engine-03. Every project check passes on the engine's layout: flat timing,
+flat clock insertion and skew, Liberty correlation, scan shift and the
+four-state reset. `signoff/pending` lists each open item with its figure, and
+the design is therefore not ready for hand-off. The engine's LEF abstract and
+Liberty models are not built yet.
 
-Figures below come from commit `1d4a83c` of the flow inputs, with the runs
-named in the table. Every figure at placement uses ideal clocks.
+The RTL is frozen at commit `14149ba`. A later RTL change needs a reason from
+a report, a review or a failing test. CI holds both levels to 90% of lines and
+branches, and both are at 100%.
+
+Figures come from the whole sign-off runs and the project's checks named in the
+table, made at commit `aced92e` (the engine) and `14149ba` (the tile) from a clean build folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained workload | at least 28 nonzeros per cycle | 29.41 | bench `test=workload` |
 | Job-switch gap at the result port | stated in the specification | 7 cycles | bench `test=timing` |
 | Chain pass-through latency | 3 cycles | 3, checked on every word | every bench run |
-| Tile setup at SS, placed | WNS no worse than -50 ps | +51.0 ps | `runs/tile-01` |
-| Tile setup at SS, routed and extracted | 0 ps | +55.0 ps | `runs/tile-01` |
-| Tile hold at FF, routed (sign-off timing) | 0 ps | +3.8 ps | `runs/tile-01` |
-| Tile utilization | 58% | 57.7% placed | `runs/tile-01` |
-| Engine setup at SS over the tile's views, placed | WNS no worse than -50 ps | -31.3 ps | `runs/engine-01` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `runs/tile-02` |
+| Tile setup at SS, hold at FF | 0 ps | +137.6 ps, +6.1 ps | `runs/tile-02` |
+| Tile static IR drop | 1.5% | 0.48% | `runs/tile-02` |
+| Tile utilization | 58% | 57.7% placed, 60.7% routed | `runs/tile-02` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, electrical (one port buffer) | `runs/engine-03` |
+| Engine setup at SS, hold at FF (sign-off) | 0 ps | met at every corner, +36.9 ps setup in the flow | `runs/engine-03` |
+| Engine static IR drop | 1.5% | 3.70% (VDD), 2.44% (VSS) | `runs/engine-03` |
+| Flat setup and hold across both levels | 0 ps | SS +36.9 ps setup, +16.4 ps hold; FF +7.7 ps hold | `runs/engine-03`, `make checks` |
+| Flat clock insertion and skew at SS | 595 ps, 100 ps | 447.9 ps, 50.7 ps | `runs/engine-03`, `make checks` |
+| Liberty against extracted timing | 5 ps or 3% | within 2 ps at SS, TT and FF | `runs/engine-03`, `make checks` |
+| SLVT share | at most 28% | 3.6% of all cells | `make checks` |
+| Scan chains | at most 2,000 flops | 56 chains, longest 1,132, shifted end to end | `make checks` |
 | Engine outline | 3:2, width a multiple of 1.728 um | 435.456 x 290.520 um (1.499) | `runs/engine-01` |
-| Channels between tiles | at most 12 um | 4.1 um | `runs/engine-01` |
-| Tile clock insertion, its own pin to its flops | 200 ps budget | 150 to 164 ps | `runs/tile-01` |
-| Flat clock insertion and skew | 595 ps, 100 ps | not measured yet | open |
-| SLVT share | at most 28% | tile 1.5%, engine level 4.3% | `runs/tile-01`, `runs/engine-01` |
-| Scan chains | at most 2,000 flops | tile 3 x 1,133, spine 8 x 1,115 to 1,118 | `runs/tile-01`, `runs/engine-01` |
-| Static IR drop per rail | 1.5% a level | not measured yet | open |
-| Liberty against extracted timing | 5 ps or 3% | not measured yet | open |
-| Engine-level size (sign-off's bar) | 48,000 synthesized cells | 44,270 | `runs/engine-01` |
+| Channels between tiles | at most 12 um | 4.1 um | `make checks` |
+| M7 reservation, east and west pin match | one M7 track in three free, equal pins | no shape on a reserved track, 259 pairs match | `make checks` |
+| Mutants caught, all and control | 85% and 70% | engine 100% and 95%, tile 100% and 100% | CI |
 
 ## Using the project
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's function checks at both levels, takes the tile through placement with
-its own checks and an equivalence proof, runs the early constraint checks of
-both levels, and places the engine and holds it to the floorplan targets.
+command's function checks with mutants at both levels, takes the tile through
+placement with its own checks and an equivalence proof, runs the early
+constraint checks of both levels, and places the engine and holds it to the
+floorplan targets. It took 10 minutes on 15 cores.
+
+`make signoff` rebuilds every level from RTL to GDS, runs the sign-off command
+on each and then `make checks`, the project's own checks of what the command does
+not measure. It runs outside CI and takes about two hours.
 
 You need the installed `signoff` command, which is the project's sign-off, the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
 names with their versions, OpenROAD, KLayout with its Python module, Python 3,
 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Make
-`build/` a link to a folder outside the checkout if you want results to
-survive a fresh clone.
+`build/` a link to a folder outside the checkout if you want results to survive
+a fresh clone.
 
 | Command | What it does |
 |---|---|
-| `make BLOCK=sae_tile eco views VIEW_STAGE=eco` | the tile from RTL to its routed database and its views |
-| `make BLOCK=sae_engine place` | the engine from RTL to placement, over the tile's views |
+| `make BLOCK=sae_tile gds views VIEW_STAGE=eco` | the tile from RTL to its GDS and its views |
+| `make BLOCK=sae_engine gds VIEW_STAGE=eco` | the engine from RTL to GDS, over the tile's views |
+| `make checks` | scan shift, reset, flat timing, clock, Liberty and layout checks |
 | `make BLOCK=sae_engine engine-picture` | the layout picture of the placed engine |
 | `make model` | the Murphi model runs (outside CI) |
 | `make ci` | the CI steps |
@@ -77,5 +92,7 @@ survive a fresh clone.
 - `doc/interface.rst`: ports, formats, registers, reset and errors
 - `doc/integration.rst`: notes for the chip integrator
 - `doc/design_review.rst`: the review table
-- `runs/`: the run table and a record of each run that decided something
+- `runs/`: the run table, a record of each run that decided something, and
+  excerpts of the sign-off reports
 - `tools/README.rst`: which tool runs each step
+- `signoff/pending`: every known miss of the sign-off command and the checks
