@@ -21,6 +21,8 @@ the drop is 3.70% on VDD at the tiles and 2.44% on VSS at the SRAMs:
                       drop/VSS: 2.4419 % (at most 1.5), 15.4 mV at u_tracker.g_sram[0].u_sram_low.u_macro
    FAIL  electrical   port_buffers: 1 ports meet logic with no buffer or pad between: wgt_valid
    PASS  lvs          7 of 7 items passed
+   FAIL  drc          rule/ACTIVE.LUP.1: 14 ... at (282.04, 43.47) in sae_engine ...
+                      rule/V7.M7.EN.1: 2 ... at (305.87, 285.11) in sae_engine ...
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,8 @@ flat setup +36.9 ps and hold +16.4 ps at SS, hold +7.7 ps at FF, flat clock
 insertion 447.9 ps and skew 50.7 ps at SS, the Liberty views within 2 ps of the
 extracted netlist at SS, TT and FF, 56 scan chains of at most 1,132 flops, and
 3.6% SLVT cells.
+
+The run also found 14 latch-up markers (ACTIVE.LUP.1), some inside the tile rows,
+and 2 markers of V7 enclosure by M7 at pins on the north edge, on the 264 of
+1,320 windows that the deck sampled. Neither has been traced. The clocks check
+had not ended when this record was written.

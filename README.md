@@ -22,8 +22,8 @@ The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The engine is
 not signed off. Its whole run passes setup and hold in both modes at every
 corner, LVS, DRC-free routing, the bench, coverage, gate simulation and the
 logic checks, but misses the static IR drop limit (3.7% against the engine's
-1.5%) and one port buffer, and its clock-slew result is in the record of
-engine-03. Every project check passes on the engine's layout: flat timing,
+1.5%), one port buffer and 16 DRC markers of two rules. Its clock check on the
+final spine tree had not ended when these figures were written. Every project check passes on the engine's layout: flat timing,
 flat clock insertion and skew, Liberty correlation, scan shift and the
 four-state reset. `signoff/pending` lists each open item with its figure, and
 the design is therefore not ready for hand-off. The engine's LEF abstract and
@@ -45,7 +45,7 @@ table, made at commit `aced92e` (the engine) and `14149ba` (the tile) from a cle
 | Tile setup at SS, hold at FF | 0 ps | +137.6 ps, +6.1 ps | `runs/tile-02` |
 | Tile static IR drop | 1.5% | 0.48% | `runs/tile-02` |
 | Tile utilization | 58% | 57.7% placed, 60.7% routed | `runs/tile-02` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, electrical (one port buffer) | `runs/engine-03` |
+| Engine sign-off | SIGNOFF PASS | fails ir, drc (16 markers), electrical (one port buffer); clocks not judged yet | `runs/engine-03` |
 | Engine setup at SS, hold at FF (sign-off) | 0 ps | met at every corner, +36.9 ps setup in the flow | `runs/engine-03` |
 | Engine static IR drop | 1.5% | 3.70% (VDD), 2.44% (VSS) | `runs/engine-03` |
 | Flat setup and hold across both levels | 0 ps | SS +36.9 ps setup, +16.4 ps hold; FF +7.7 ps hold | `runs/engine-03`, `make checks` |
