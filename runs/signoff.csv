@@ -3,15 +3,15 @@ sae_tile,bench_cycles,3552
 sae_tile,bench_job_switch_extra,7
 sae_tile,bench_job_switch_gap,7
 sae_tile,bench_nnz_per_cycle,29.41
-sae_tile,cell_area_um2,2331.37
+sae_tile,cell_area_um2,2330.37
 sae_tile,core_area_um2,3873.03
 sae_tile,die_area_um2,3926.45
 sae_tile,excepted_endpoints,0
 sae_tile,exceptions,1
-sae_tile,hold_slack_ns,0.006076
+sae_tile,hold_slack_ns,0.006703
 sae_tile,period_ns,1
-sae_tile,power_mw,4.25673
-sae_tile,setup_slack_ns,0.137603
+sae_tile,power_mw,4.20308
+sae_tile,setup_slack_ns,0.060121
 sae_tile,synth_cells,10717
 sae_tile,timed_endpoints,14158
-sae_tile,wire_length_um,97078.9
+sae_tile,wire_length_um,98172.3
