@@ -199,7 +199,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) BLOCK=sae_tile gds && $(MAKE) BLOCK=sae_tile views VIEW_STAGE=eco || failed="$$failed tile-layout"; \
 	$(SIGNOFF) run signoff/sae_tile.toml -j 8 --out $(SIGNOFF_OUT)/sae_tile || failed="$$failed sae_tile"; \
-	$(MAKE) BLOCK=sae_engine gds VIEW_STAGE=eco || failed="$$failed engine-layout"; \
+	$(MAKE) BLOCK=sae_engine gds VIEW_STAGE=eco && $(MAKE) BLOCK=sae_engine views VIEW_STAGE=eco || failed="$$failed engine-layout"; \
 	$(SIGNOFF) run signoff/sae_engine.toml -j 8 --out $(SIGNOFF_OUT)/sae_engine || failed="$$failed sae_engine"; \
 	$(MAKE) checks VIEW_STAGE=eco || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
