@@ -92,7 +92,9 @@ Hand-off views
 
 The hand-off holds the GDS, the LEF abstract, Liberty models at SS, TT and FF,
 the scan-inserted netlist, the SPEF and the SDC of both modes. The Makefile
-builds the GDS and the netlist of both levels, the tile's abstract and models,
-and the SPEF through ``make checks``. The engine's own LEF abstract and Liberty
-models have no target yet, and the engine is not signed off, so the hand-off is
-not complete.
+builds the GDS and the netlist of both levels, the abstract and the models of
+both levels (``make BLOCK=sae_engine views VIEW_STAGE=eco`` for the engine, each
+corner in a session of its own from an SDC without ``set_driving_cell``), and
+the SPEF through ``make checks``. The project's Liberty check compares the
+tile's models with its extracted timing; the engine's models have no such
+comparison yet.

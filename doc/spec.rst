@@ -555,6 +555,19 @@ SRAM clock pins are taken off the clock net while the tree is built and joined
 to the nearest register leaf afterwards. The insertion cap of 595 ps and the skew
 cap of 100 ps are measured flat across both levels by the project's own check.
 
+The power grid has rails on M1 and M2 along the rows, single-track M7 straps
+in VDD and VSS pairs on the two free tracks of a group every 5.184 um, M8 straps
+1.44 um wide every 5.4 um and M9 straps 1.6 um wide every 10.368 um, which carry
+the engine's supply pins. No M8 strap crosses the end of an M7 strap, since a
+via there would hold too little M7. Each tile's M5 supply straps are joined by
+M6 stub pairs every 2.16 um, outside a 36 um band along the tile's spine edge
+that the broadcast buses use on M6; one pair lies on the tile's centre line and
+one at its outer edge, where an abstract's supply pins are fed. Each SRAM has
+M5 straps every 2.16 um and M6 straps every 3.24 um over its M4 rails, and M7
+straps of its own every 1.152 um up to M8, since a single M7 track reads
+12.5 ohm/um and an SRAM draws 7.5 mW. Tap columns stand 8 um apart in both
+levels, closer than the windows that the sign-off deck checks.
+
 Every flop is a scan flop. Each tile has three chains of at most 2,000 flops, each
 brought out as an engine chain, and the spine has eight. Shift runs at 100 MHz,
 and the clock gates pass the clock while ``scan_en`` is high.

@@ -66,3 +66,19 @@ from tile-02 on were made in a clean build folder from the commit they name.
      - 0
      - 0
      - 9,049 um2, 66,029 cells
+   * - tile-03
+     - routing and ECO
+     - +60.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 2,330 um2, 13,645 cells
+   * - engine-04
+     - routing and ECO
+     - +46.6
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 9,891 um2, 77,685 cells
