@@ -552,7 +552,10 @@ reaches the tile clock pins within 4 ps of each other at about 200 ps at SS. The
 tile's own tree adds about 170 ps. The spine's registers hang on a tree of their
 own behind a delay line that places them at the tiles' mean flop arrival. The
 SRAM clock pins are taken off the clock net while the tree is built and joined
-to the nearest register leaf afterwards. The insertion cap of 595 ps and the skew
+to the nearest register leaf afterwards, each through a buffer of its own. In the
+ECO, a register that captures an input port within 15 ps of setup slack, and
+whose own paths keep 100 ps, takes its clock through one more buffer (four
+dispatcher registers in the signed-off layout). The insertion cap of 595 ps and the skew
 cap of 100 ps are measured flat across both levels by the project's own check.
 
 The power grid has rails on M1 and M2 along the rows, single-track M7 straps

@@ -3,8 +3,9 @@ Runs
 
 Each row is a run of the flow that decided something. Setup slack is at SS with
 5% derates and 30 ps of uncertainty, hold at FF. Placement figures use ideal
-clocks. Area is the standard-cell area of the level, macros excluded. Runs
-from tile-02 on were made in a clean build folder from the commit they name.
+clocks. Area is the standard-cell area of the level, macros excluded. tile-02
+was made in a clean build folder; later runs took over the stages whose
+input keys had not changed from the build before them, as each record says.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +83,19 @@ from tile-02 on were made in a clean build folder from the commit they name.
      - 0
      - 0
      - 9,891 um2, 77,685 cells
+   * - engine-05
+     - routing and ECO
+     - -3.5
+     - -3.5
+     - +8.3
+     - 0
+     - 0
+     - 9,861 um2, 79,290 cells
+   * - engine-06
+     - routing and ECO
+     - +6.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 9,862 um2, 79,306 cells

@@ -1,8 +1,10 @@
 engine-04: the grid fed where the macros draw current
 =====================================================
 
-Built from commit ``18da181`` over the tile of tile-03, and given a whole
-sign-off run (engine-full-3, ``signoff run signoff/sae_engine.toml -D
+Built over the tile of tile-03 from a working tree that was committed, with two
+later fixes (the SRAM straps' track offset and the input hold margin), as
+``bb3453c`` to ``18da181``; so no commit holds exactly this build. It was given a
+whole sign-off run (engine-full-3, ``signoff run signoff/sae_engine.toml -D
 build=build/rel5 --record``, 53 minutes).
 
 Diagnosis of engine-03's drop

@@ -1,4 +1,20 @@
 name,figure,value
+sae_engine,bench_cycles,3552
+sae_engine,bench_job_switch_extra,7
+sae_engine,bench_job_switch_gap,7
+sae_engine,bench_nnz_per_cycle,29.41
+sae_engine,cell_area_um2,9862.42
+sae_engine,core_area_um2,47673.1
+sae_engine,die_area_um2,126509
+sae_engine,excepted_endpoints,0
+sae_engine,exceptions,1
+sae_engine,hold_slack_ns,0.008262
+sae_engine,period_ns,1
+sae_engine,power_mw,136.255
+sae_engine,setup_slack_ns,0.006026
+sae_engine,synth_cells,45336
+sae_engine,timed_endpoints,62714
+sae_engine,wire_length_um,1.94988e+06
 sae_tile,bench_cycles,3552
 sae_tile,bench_job_switch_extra,7
 sae_tile,bench_job_switch_gap,7

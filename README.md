@@ -12,51 +12,54 @@ chain.
 
 ![Placed engine](doc/images/sae_engine_placed.png)
 
-The picture shows the placed engine (435.5 x 290.5 um): the south tile row in
-its native orientation, the mirrored north row, and the spine with the four
-SRAMs at its centre.
+The picture shows the placed engine of engine-06 (435.5 x 290.5 um), drawn by
+`make BLOCK=sae_engine engine-picture`: the south tile row in its native
+orientation, the mirrored north row, and the spine with the four SRAMs at its
+centre. The thin vertical lines in the spine are its tap columns.
 
 ## Status
 
-The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The engine is
-not signed off. Its whole run passes setup and hold in both modes at every
-corner, LVS, DRC-free routing, the bench, coverage, gate simulation and the
-logic checks, but misses the static IR drop limit (3.7% against the engine's
-1.5%), one port buffer and 16 DRC markers of two rules. Its clock check on the
-final spine tree had not ended when these figures were written. Every project check passes on the engine's layout: flat timing,
-flat clock insertion and skew, Liberty correlation, scan shift and the
-four-state reset. `signoff/pending` lists each open item with its figure, and
-the design is therefore not ready for hand-off. The engine's LEF abstract and
-Liberty models are not built yet.
+Both levels are signed off: the whole sign-off run of each gives SIGNOFF PASS
+(the tile in tile-03, the engine in engine-06), and `signoff/pending` is empty.
+One project check misses: the tile's routed utilization is 61.3%, 0.3 points
+over the 58% target's 3-point tolerance that `make checks` holds it to, since
+the tile's tap columns now stand 8 um apart for the sign-off deck's windows
+(58% at placement). Every other project check passes on the final layout.
 
 The RTL is frozen at commit `14149ba`. A later RTL change needs a reason from
 a report, a review or a failing test. CI holds both levels to 90% of lines and
 branches, and both are at 100%.
 
 Figures come from the whole sign-off runs and the project's checks named in the
-table, made at commit `aced92e` (the engine) and `14149ba` (the tile) from a clean build folder.
+table: the tile's from commit `7a26033`, the engine's from commit `8e38cb9`
+over that tile. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained workload | at least 28 nonzeros per cycle | 29.41 | bench `test=workload` |
 | Job-switch gap at the result port | stated in the specification | 7 cycles | bench `test=timing` |
 | Chain pass-through latency | 3 cycles | 3, checked on every word | every bench run |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `runs/tile-02` |
-| Tile setup at SS, hold at FF | 0 ps | +137.6 ps, +6.1 ps | `runs/tile-02` |
-| Tile static IR drop | 1.5% | 0.48% | `runs/tile-02` |
-| Tile utilization | 58% | 57.7% placed, 60.7% routed | `runs/tile-02` |
-| Engine sign-off | SIGNOFF PASS | fails ir, drc (16 markers), electrical (one port buffer); clocks not judged yet | `runs/engine-03` |
-| Engine setup at SS, hold at FF (sign-off) | 0 ps | met at every corner, +36.9 ps setup in the flow | `runs/engine-03` |
-| Engine static IR drop | 1.5% | 3.70% (VDD), 2.44% (VSS) | `runs/engine-03` |
-| Flat setup and hold across both levels | 0 ps | SS +36.9 ps setup, +16.4 ps hold; FF +7.7 ps hold | `runs/engine-03`, `make checks` |
-| Flat clock insertion and skew at SS | 595 ps, 100 ps | 447.9 ps, 50.7 ps | `runs/engine-03`, `make checks` |
-| Liberty against extracted timing | 5 ps or 3% | within 2 ps at SS, TT and FF | `runs/engine-03`, `make checks` |
-| SLVT share | at most 28% | 3.6% of all cells | `make checks` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `runs/tile-03` |
+| Tile setup at SS, hold at FF | 0 ps | +60.1 ps, +6.7 ps | `runs/tile-03` |
+| Tile static IR drop | 1.5% | 0.49% | `runs/tile-03` |
+| Tile utilization | 58% | 58% placed, 61.3% routed (misses the check's 3 points) | `runs/tile-03`, `make checks` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/engine-06` |
+| Engine setup at SS, hold at FF (sign-off) | 0 ps | +6.0 ps, +8.3 ps; met in both modes at SS, TT and FF | `runs/engine-06` |
+| Engine static IR drop | 1.5% | 1.02% (VDD), 0.99% (VSS), an estimate: the SRAMs are the kit's placeholder register files, drawn as black boxes, whose power is their Liberty's plus the 2 mW that the limits add | `runs/engine-06` |
+| Engine clock slew at TT (sign-off) | 60 ps | 26.1 ps; latency 410 ps, skew 39.5 ps | `runs/engine-06` |
+| Engine power on the workload at SS | not bounded | 136.3 mW, an estimate for the same reason | `runs/engine-06` |
+| Flat setup and hold across both levels | 0 ps | SS +8.8 ps setup, +22.6 ps hold; FF +7.4 ps hold | `runs/engine-06`, `make checks` |
+| Flat clock insertion and skew at SS | 595 ps, 100 ps | 464.3 ps, 56.2 ps | `runs/engine-06`, `make checks` |
+| Liberty against extracted timing (tile) | 5 ps or 3% | within 3 ps at SS, TT and FF | `runs/engine-06`, `make checks` |
+| SLVT share | at most 28% | 6.2% of all cells | `make checks` |
 | Scan chains | at most 2,000 flops | 56 chains, longest 1,132, shifted end to end | `make checks` |
-| Engine outline | 3:2, width a multiple of 1.728 um | 435.456 x 290.520 um (1.499) | `runs/engine-01` |
+| Engine outline | 3:2, width a multiple of 1.728 um | 435.456 x 290.520 um (1.499), core 47,673 um2 | `runs/engine-01`, `make checks` |
 | Channels between tiles | at most 12 um | 4.1 um | `make checks` |
 | M7 reservation, east and west pin match | one M7 track in three free, equal pins | no shape on a reserved track, 259 pairs match | `make checks` |
 | Mutants caught, all and control | 85% and 70% | engine 100% and 95%, tile 100% and 100% | CI |
+
+The engine's Liberty models have no comparison with its extracted timing yet;
+the project's Liberty check covers the tile's models.
 
 ## Using the project
 
@@ -80,7 +83,7 @@ a fresh clone.
 | Command | What it does |
 |---|---|
 | `make BLOCK=sae_tile gds views VIEW_STAGE=eco` | the tile from RTL to its GDS and its views |
-| `make BLOCK=sae_engine gds VIEW_STAGE=eco` | the engine from RTL to GDS, over the tile's views |
+| `make BLOCK=sae_engine gds views VIEW_STAGE=eco` | the engine from RTL to GDS and its views, over the tile's views |
 | `make checks` | scan shift, reset, flat timing, clock, Liberty and layout checks |
 | `make BLOCK=sae_engine engine-picture` | the layout picture of the placed engine |
 | `make model` | the Murphi model runs (outside CI) |
