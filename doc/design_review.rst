@@ -80,7 +80,7 @@ second review of the plan, and D1 onward from the design work itself.
      - The broadcast buses run on M6 over the tile rows near the spine. The spine
        keeps the collection chains and its own logic.
      - Engine global and detailed route with no overflow and no violations
-       (runs engine-02 and engine-03). The congestion map is not in the record.
+       (runs engine-02 to engine-06). The congestion map is not in the record.
    * - R9
      - The engine-level units need about 25,000 cells, not the 16,000 that the
        plan carried.
@@ -169,3 +169,24 @@ second review of the plan, and D1 onward from the design work itself.
        behaviour at the ports in every cycle.
      - Tile sign-off run tile-full-2 (``gatesim`` passes from three random starts
        and from all ones).
+   * - D8
+     - Static drop at the engine level is drawn through each macro's abstract
+       pins, fed at their middles and ends, and a single M7 track reads
+       12.5 ohm/um. The tiles read 3.7% and the SRAMs 2.4% against 1.5%.
+     - high
+     - Tile stub pairs on the tile's centre line and outer edge every 2.16 um,
+       and M7 straps of the SRAMs' own every 1.152 um.
+     - Engine sign-off runs engine-04 and engine-06 (``ir`` passes, 1.02%).
+   * - D9
+     - The sign-off deck checks windows of about 10 um, and a window without a
+       tap column reads its devices as unprotected from latch-up.
+     - medium
+     - Tap columns 8 um apart in both levels.
+     - Engine sign-off runs engine-04 to engine-06 (no ACTIVE.LUP.1 marker); the
+       tile's routed utilization rises to 61.3%, which the project's check fails.
+   * - D10
+     - An SRAM's two clock pins (25 fF each) on a register leaf break the
+       60 ps clock slew limit.
+     - medium
+     - A buffer of its own for each SRAM clock pin.
+     - Engine sign-off runs engine-05 and engine-06 (``clocks`` passes, 26.1 ps).
