@@ -67,7 +67,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's function checks with mutants at both levels, takes the tile through
 placement with its own checks and an equivalence proof, runs the early
 constraint checks of both levels, and places the engine and holds it to the
-floorplan targets. It took 10 minutes on 15 cores.
+floorplan targets. On a clean clone of commit `ce3c8dd` it took 11 minutes on
+15 cores.
 
 `make signoff` rebuilds every level from RTL to GDS, runs the sign-off command
 on each and then `make checks`, the project's own checks of what the command does
