@@ -58,8 +58,20 @@ over that tile. Runs are recorded in `runs/`.
 | M7 reservation, east and west pin match | one M7 track in three free, equal pins | no shape on a reserved track, 259 pairs match | `make checks` |
 | Mutants caught, all and control | 85% and 70% | engine 100% and 95%, tile 100% and 100% | CI |
 
-The engine's Liberty models have no comparison with its extracted timing yet;
-the project's Liberty check covers the tile's models.
+Open items and known weaknesses:
+
+- The tile's routed utilization (61.3%) fails the project's check, as above.
+- The engine's Liberty models have no comparison with its extracted timing yet;
+  the project's Liberty check covers the tile's models.
+- The engine's setup margin in sign-off is thin (+6.0 ps at SS), and the flow's
+  own extraction read one input path 7.3 ps more optimistic than sign-off's
+  (engine-05).
+- Some weight bits' repeater chains detour east before turning west to the
+  dispatcher; the ECO's later clock on four registers covers the worst.
+- `make signoff` was not run from an empty build folder for these figures; the
+  runs took over unchanged stages by their input keys (see `runs/`).
+- The tracker's job-end hold (mutant 106) cannot be seen at the ports on a legal
+  stream, and lane-choice mutants are caught only by timing margins.
 
 ## Using the project
 
