@@ -26,6 +26,11 @@ CLOCK_CORNERS := SS TT FF
 LIBERTY_CORNERS := SS TT FF
 
 CHECK_TARGETS := check-scan check-reset check-flat-timing check-clock check-liberty check-layout-targets
+CHECK_TESTS := checks-test-scan checks-test-reset checks-test-liberty checks-test-flat checks-test-layout
+
+# Checks of the engine's hand-off views
+include scripts/engine_liberty.mk
+include scripts/two_engines.mk
 
 # Run every check, and report every failure before stopping
 checks:
@@ -147,7 +152,7 @@ check-layout-targets:
 CHECK_CASES := $(CHECKS)/cases
 SUBMAKE := $(MAKE) --no-print-directory
 
-checks-test: checks-test-scan checks-test-reset checks-test-liberty checks-test-flat checks-test-layout
+checks-test: $(CHECK_TESTS)
 	@echo "test: every check refuses its bad input"
 
 checks-test-scan:

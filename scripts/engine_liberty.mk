@@ -1,0 +1,1 @@
+# Engine Liberty models against flat extracted timing

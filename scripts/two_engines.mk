@@ -1,0 +1,1 @@
+# Two engines abutted and timed from their views
