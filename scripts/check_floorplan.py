@@ -681,8 +681,7 @@ def check_engine_chains(design, lef, settings, tiles, report):
                   f"{max(lengths, default=0)} flops (limit {limit})" + (f"; {'; '.join(problems[:6])}" if problems else ""))
 
 
-def check_utilization(tile, lef, settings, report):
-    target = float(settings["utilization"])
+def cell_utilization(tile, lef):
     core = 0.0
     for site, _, _, count_x, count_y in tile.rows:
         if site not in lef.sites:
@@ -698,9 +697,18 @@ def check_utilization(tile, lef, settings, report):
             area += macro["size"][0] * macro["size"][1]
     if core <= 0:
         raise ReadError("the tile has no rows")
-    value = area / core
-    report.result("tile utilization", abs(value - target) <= 0.03 and abs(target - 0.58) < 1e-9,
-                  f"{100 * value:.1f}% of {core:.0f} um2, setting {100 * target:.0f}%, target 58% within 3 points")
+    return area / core, core
+
+
+# The target is the floorplan's figure, taken after global placement and its
+# repair. The routed figure is only reported beside it.
+def check_utilization(placed, routed, lef, settings, report):
+    target = float(settings["utilization"])
+    value, core = cell_utilization(placed, lef)
+    text = f"{100 * value:.1f}% of {core:.0f} um2 at placement, setting {100 * target:.0f}%, target 58% within 3 points"
+    if routed is not None:
+        text += f"; {100 * cell_utilization(routed, lef)[0]:.1f}% routed"
+    report.result("tile utilization", abs(value - target) <= 0.03 and abs(target - 0.58) < 1e-9, text)
 
 
 def logic_cells(design, lef):
@@ -735,6 +743,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the engine layout and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--engine-def", required=True)
     parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--tile-placed-def", help="placed tile, where utilization is judged (default: --tile-def)")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--engine-settings", required=True)
     parser.add_argument("--tile-settings", required=True)
@@ -775,7 +784,11 @@ def main():
         if "utilization" in args.skip:
             print("SKIP tile utilization", flush=True)
         else:
-            check_utilization(tile, lef, tile_settings, report)
+            if args.tile_placed_def and args.tile_placed_def != args.tile_def:
+                print(f"check: reading {args.tile_placed_def}", flush=True)
+                check_utilization(Def(args.tile_placed_def, lef), tile, lef, tile_settings, report)
+            else:
+                check_utilization(tile, None, lef, tile_settings, report)
         if "chains" in args.skip:
             print("SKIP scan chains", flush=True)
         else:

@@ -2,6 +2,7 @@
 
 CHECKS := $(BUILD)/checks
 TILE_FINAL_DEF ?= $(BUILD)/sae_tile/final.def
+TILE_PLACED_DEF ?= $(BUILD)/sae_tile/place.def
 ENGINE_FINAL_DEF ?= $(BUILD)/sae_engine/final.def
 TILE_LIB_DIR ?= $(BUILD)/sae_tile/views
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
@@ -143,8 +144,9 @@ $(LIBERTY_RUNS): check-liberty-%: $(TILE_NETLIST) $(TILE_SPEF)
 # Floorplan, pin, layer, scan, SLVT and utilization targets of the final layouts
 check-layout-targets:
 	@test -f $(ENGINE_FINAL_DEF) -a -f $(TILE_FINAL_DEF) || { echo "check: FAIL no final layout of both levels"; exit 1; }
+	@test -f $(TILE_PLACED_DEF) || { echo "check: FAIL no placed tile $(TILE_PLACED_DEF)"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --engine-def $(ENGINE_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) \
-	    $(addprefix --lef ,$(ENGINE_CHECK_LEFS)) \
+	    --tile-placed-def $(TILE_PLACED_DEF) $(addprefix --lef ,$(ENGINE_CHECK_LEFS)) \
 	    --engine-settings flow/sae_engine/setup.tcl --tile-settings flow/sae_tile/setup.tcl
 
 # Each check on an input that it must refuse. The flat and clock cases need
