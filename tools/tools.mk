@@ -5,6 +5,10 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
+# Procedures that the layout scripts call where the layout tool has its own
+# command for a step
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+
 # Synthesis of $(BLOCK) into $(OUT)/synth.v
 define run_synthesis
 	@mkdir -p $(OUT)/logs
