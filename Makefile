@@ -27,7 +27,7 @@ export SCAN_EN_FREE := 1
 include tools/tools.mk
 
 FLOW_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan_swap.tcl \
-    flow/common/scan_stitch.tcl flow/common/report_cells.tcl flow/$(BLOCK)/setup.tcl
+    flow/common/scan_stitch.tcl flow/common/report_cells.tcl flow/$(BLOCK)/setup.tcl $(LAYOUT_HOOKS)
 
 include flow/sae_engine/engine.mk
 include scripts/checks.mk
@@ -171,6 +171,8 @@ equivalence: $(OUT)/place.odb
 # and the engine's floorplan check
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
+# Extra options of the whole sign-off runs (--record, --release)
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-function ci-early
 
@@ -199,9 +201,9 @@ ci-early:
 signoff:
 	@failed=""; \
 	$(MAKE) BLOCK=sae_tile gds && $(MAKE) BLOCK=sae_tile views VIEW_STAGE=eco || failed="$$failed tile-layout"; \
-	$(SIGNOFF) run signoff/sae_tile.toml -j 8 --out $(SIGNOFF_OUT)/sae_tile || failed="$$failed sae_tile"; \
+	$(SIGNOFF) run signoff/sae_tile.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_tile || failed="$$failed sae_tile"; \
 	$(MAKE) BLOCK=sae_engine gds VIEW_STAGE=eco && $(MAKE) BLOCK=sae_engine views VIEW_STAGE=eco || failed="$$failed engine-layout"; \
-	$(SIGNOFF) run signoff/sae_engine.toml -j 8 --out $(SIGNOFF_OUT)/sae_engine || failed="$$failed sae_engine"; \
+	$(SIGNOFF) run signoff/sae_engine.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_engine || failed="$$failed sae_engine"; \
 	$(MAKE) checks VIEW_STAGE=eco || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -38,7 +38,6 @@ if {$kind eq "netlist"} {
     foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
-    set_extraction_rules_file $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $out_dir/parasitics.spef.tmp
     file rename -force $out_dir/parasitics.spef.tmp $out_dir/parasitics.spef
