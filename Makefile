@@ -204,6 +204,7 @@ signoff:
 	$(SIGNOFF) run signoff/sae_tile.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_tile || failed="$$failed sae_tile"; \
 	$(MAKE) BLOCK=sae_engine gds VIEW_STAGE=eco && $(MAKE) BLOCK=sae_engine views VIEW_STAGE=eco || failed="$$failed engine-layout"; \
 	$(SIGNOFF) run signoff/sae_engine.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_engine || failed="$$failed sae_engine"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) checks VIEW_STAGE=eco || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
