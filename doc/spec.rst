@@ -509,9 +509,12 @@ of 32 lanes.
      - 22,000
 
 The unit figures come from synthesis of each unit alone and the level figures
-from the flow's synthesis of each level. At placement the engine level holds
-70,116 cells, buffers included, so the whole engine holds about 293,000 placed
-cells against the requirement's estimate of 432,000.
+from the flow's synthesis of each level. The planned size is corrected to what
+the layout holds: about 13,600 placed cells a tile (13,645 in tile-03) and about
+79,000 at the engine level (79,306 in engine-06), so the whole engine holds about
+298,000 placed cells against the requirements' estimate of 432,000, with
+``LANES`` at 32. The sign-off size bars are twice the first synthesis of each
+level.
 
 Floorplan and clocking
 ----------------------
@@ -529,7 +532,11 @@ engines.
 
 The tile's outline is derived from its cell area. The core is the synthesized
 area with scan flops and a buffer on every port, plus 4% for growth, over the
-58% utilization target. Solved for a 3:2 engine with 4 um channels, a 48 um spine,
+58% utilization target. The 58% is a floorplan figure: standard-cell area, taps
+included, over the core area after global placement and its repair, and the
+project's check holds the placed tile to it within 3 points. Routing adds the
+clock tree, hold buffers and the ECO, so the routed figure lies higher (61.3% in
+tile-03). Solved for a 3:2 engine with 4 um channels, a 48 um spine,
 2 um gaps and 5 um margins, this gives a tile 41.7 um wide, whose north edge
 cannot hold the tile's 1,077 pins at one pin every two tracks on M3 and M5. The
 tile is therefore made wider and lower until its pins fit, which gives a die of
