@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Tile Liberty view against its netlist timing
+# Liberty view of a block against its netlist timing
 
 import argparse
 import bisect
@@ -118,7 +118,19 @@ class Table:
         return self.interpolate(self.indices[0], column, first)
 
 
-def liberty_arcs(root, cell_name, slew, load):
+def output_load(pin, edge, loads, default_load, pin_load):
+    name = pin.args[0]
+    load = loads.get(name, default_load)
+    if load is None:
+        raise LibertyError(f"no load for output {name}")
+    # Count the pin's own capacitance as a timer does. The view puts the
+    # block's wire on the pin, and its tables start there.
+    if pin_load:
+        load += float(pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance", 0)))
+    return load
+
+
+def liberty_arcs(root, cell_name, slew, loads, default_load=None, pin_load=False):
     library = root.find("library")
     if not library:
         raise LibertyError("no library group")
@@ -127,8 +139,7 @@ def liberty_arcs(root, cell_name, slew, load):
     cells = [cell for cell in library.find("cell") if cell.args == [cell_name]]
     if not cells:
         raise LibertyError(f"no cell {cell_name}")
-    point = {"related_pin_transition": slew, "constrained_pin_transition": slew, "input_net_transition": slew,
-             "total_output_net_capacitance": load}
+    point = {"related_pin_transition": slew, "constrained_pin_transition": slew, "input_net_transition": slew}
     arcs = {}
     pins = list(cells[0].find("pin"))
     for bus in cells[0].find("bus"):
@@ -148,7 +159,9 @@ def liberty_arcs(root, cell_name, slew, load):
                 label = "output_min" if early else "output_max"
                 for edge in ("rise", "fall"):
                     if f"cell_{edge}" in tables:
-                        arcs[(label, name, edge)] = Table(tables[f"cell_{edge}"], templates).value(point)
+                        loaded = dict(point, total_output_net_capacitance=output_load(
+                            pin, edge, loads, default_load, pin_load))
+                        arcs[(label, name, edge)] = Table(tables[f"cell_{edge}"], templates).value(loaded)
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 label = "clock_min" if kind.startswith("min") else "clock_max"
                 arcs[(label, name, "rise")] = Table(tables["cell_rise"], templates).value(point)
@@ -156,11 +169,12 @@ def liberty_arcs(root, cell_name, slew, load):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare a tile Liberty view with the tile's netlist timing.")
+    parser = argparse.ArgumentParser(description="Compare a block's Liberty view with the block's netlist timing.")
     parser.add_argument("--lib", required=True)
     parser.add_argument("--arcs", required=True, help="CSV from the netlist timing")
     parser.add_argument("--cell", default="sae_tile")
-    parser.add_argument("--load", type=float, required=True, help="output load in fF, as the constraints set it")
+    parser.add_argument("--load", type=float, help="output load in fF where the CSV gives none, as the constraints set it")
+    parser.add_argument("--pin-load", action="store_true", help="add each output pin's own capacitance to its load")
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--tolerance-pct", type=float, default=3.0)
     parser.add_argument("--report", required=True)
@@ -170,10 +184,15 @@ def main():
     try:
         root = parse_liberty(args.lib)
         measured = defaultdict(dict)
+        loads = {}
         with open(args.arcs) as handle:
             for row in csv.DictReader(handle):
                 key = (row["kind"], row["port"], row["edge"])
                 measured[(float(row["slew"]), row["derated"] == "1")][key] = float(row["value"])
+                if row.get("load"):
+                    loads[row["port"]] = float(row["load"])
+                elif key[0].startswith("output") and args.load is None:
+                    raise LibertyError(f"{key[1]} has no load in the CSV, and no --load is given")
     except (LibertyError, OSError, KeyError, ValueError) as error:
         print(f"liberty: FAIL cannot read the inputs: {error}", flush=True)
         return 1
@@ -188,12 +207,12 @@ def main():
         report.write("slew,kind,port,edge,liberty,netlist,difference,allowed\n")
         for slew in sorted({slew for slew, _ in measured}):
             # Take constraints with the OCV derates and delays without them,
-            # because the engine derates the delays of the view again
+            # because the level above derates the delays of the view again
             values = {key: value for key, value in measured[(slew, True)].items() if key[0] in ("setup", "hold")}
             values.update({key: value for key, value in measured[(slew, False)].items()
                            if key[0] not in ("setup", "hold")})
             try:
-                modelled = liberty_arcs(root, args.cell, slew, args.load)
+                modelled = liberty_arcs(root, args.cell, slew, loads, args.load, args.pin_load)
             except (LibertyError, KeyError, IndexError, ValueError) as error:
                 print(f"liberty: FAIL cannot evaluate {args.lib}: {error}", flush=True)
                 return 1
@@ -221,8 +240,10 @@ def main():
 
     if worst[1]:
         slew, key, model, netlist = worst[1]
+        allowed = max(args.tolerance_ps, args.tolerance_pct / 100 * abs(netlist))
         print(f"liberty: {compared} arcs compared, closest to the bound: slew {slew:g} {key[0]} {key[1]} {key[2]}, "
-              f"view {model:.1f} ps, netlist {netlist:.1f} ps", flush=True)
+              f"view {model:.1f} ps, netlist {netlist:.1f} ps, off by {model - netlist:+.1f} of {allowed:.1f} ps",
+              flush=True)
     print(f"liberty: {failures} arc(s) outside {args.tolerance_ps:g} ps or {args.tolerance_pct:g}%" if failures
           else "liberty: PASS", flush=True)
     return 1 if failures or not compared else 0
