@@ -139,7 +139,7 @@ $(LIBERTY_RUNS): check-liberty-%: $(TILE_NETLIST) $(TILE_SPEF)
 	$(call run_check_session,scripts/tile_arcs.tcl,arcs_$*,\
 	    CORNER=$* TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) ARCS_FILE=$(CHECKS)/reports/arcs_$*.csv)
 	$(PYTHON) scripts/check_liberty.py --lib $(LIBERTY_LIB) --arcs $(CHECKS)/reports/arcs_$*.csv \
-	    --load $(TILE_OUTPUT_LOAD) --report $(CHECKS)/reports/liberty_$*.csv
+	    --load $(TILE_OUTPUT_LOAD) --pin-load --report $(CHECKS)/reports/liberty_$*.csv
 
 # Floorplan, pin, layer, scan, SLVT and utilization targets of the final layouts
 check-layout-targets:
