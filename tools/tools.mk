@@ -76,7 +76,7 @@ comma := ,
 # Project checks, each logged in $(CHECKS)/logs. The progress lines of a
 # session pass the filter, the tool's own chatter stays in the log.
 CHECK_TIMEOUT ?= 1800
-CHECK_PROGRESS := ^(export|flat|clock|arcs|scan|reset|simulation|Error|ERROR)
+CHECK_PROGRESS := ^(export|flat|clock|arcs|scan|reset|simulation|two|abut|liberty|Error|ERROR)
 
 # One layout-tool session: $(1) script, $(2) log name, $(3) environment
 define run_check_session
