@@ -190,3 +190,26 @@ second review of the plan, and D1 onward from the design work itself.
      - medium
      - A buffer of its own for each SRAM clock pin.
      - Engine sign-off runs engine-05 and engine-06 (``clocks`` passes, 26.1 ps).
+   * - D11
+     - The port budgets count from the register nearest the mean clock
+       arrival, which the constraints pick as they are read. The flow read
+       them before any wires, so its reference lay off the mean once routed.
+       On the engine-06 layout the flow's session read the worst input path at
+       -5.0 ps, sign-off at +6.0 ps, and the same session with the constraints
+       read after extraction at +8.8 ps.
+     - high
+     - Every timed stage reads its constraints after the wires are estimated
+       or extracted. The flow's extraction then lies within 4.1 ps of sign-off's
+       at SS and 1.4 ps at FF on the near-critical endpoints, and the ECO repairs
+       setup to 15 ps. The ECO reads no sign-off run's parasitics.
+     - Correlation sessions on the engine-06 layout; clean rebuild engine-07.
+   * - D12
+     - The placement repair buffered some weight-stream nets for loads that its
+       logic rebuild then removed. The repeater chain of ``wgt_data[511]`` ran
+       110 um east of its pin and back, and set the engine's worst setup path.
+     - medium
+     - After the repair, chains behind input ports with over 20 um of detour
+       are taken out, but for the port buffer, and repaired again.
+     - Trial layouts on the engine-06 floorplan (global-route WNS -9.0 to
+       +18.1 ps, ECO +13.7 to +36.2 ps, no later clock needed); clean rebuild
+       engine-07.
