@@ -597,6 +597,23 @@ def case_r3_late():
     return random_case("r3_late", 402, [70, 70, 70, 70, 70], late={3: 150})
 
 
+def case_r3_hold():
+    """Block 1 arrives around the end of job 0; the bench sweeps its delay cycle by cycle"""
+    case = Case("r3_hold", 404)
+    case.enable()
+    case.block(case.new_block())
+    first_job = [row_groups(case.rng, r, 8)[0] for r in range(8)]
+    first_job[-1].job_end = True
+    second_job = [row_groups(case.rng, r, 8)[0] for r in range(4)]
+    second_job[-1].job_end = True
+
+    # Send block 1 once both beats of job 0 are taken, after the delay that the bench sets
+    case.block(case.new_block(), kind=BEATS, arg=2)
+    case.slots(first_job, first_kind=WORDS, first_arg=9, first_delay=10)
+    case.slots(second_job, first_kind=JOB_ENDS, first_arg=1)
+    return case
+
+
 def overrun_case(name, seed, delay, flag):
     case = Case(name, seed)
     case.enable()
@@ -778,6 +795,7 @@ def all_cases():
         case_r2_fifo_switch(),
         random_case("r3_b2b", 401, [40, 41, 40], first_delay=0),
         case_r3_late(),
+        case_r3_hold(),
         overrun_case("r3_overrun", 403, 0, ERR_SOON),
         case_r4_open(),
         choice_case("r4_fewest", 504, "fewest"),
