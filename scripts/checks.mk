@@ -26,8 +26,8 @@ FLAT_MODES := func shift
 CLOCK_CORNERS := SS TT FF
 LIBERTY_CORNERS := SS TT FF
 
-CHECK_TARGETS := check-scan check-reset check-flat-timing check-clock check-liberty check-layout-targets
-CHECK_TESTS := checks-test-scan checks-test-reset checks-test-liberty checks-test-flat checks-test-layout
+CHECK_TARGETS := check-scan check-reset check-choice check-flat-timing check-clock check-liberty check-layout-targets
+CHECK_TESTS := checks-test-scan checks-test-reset checks-test-choice checks-test-liberty checks-test-flat checks-test-layout
 
 # Checks of the engine's hand-off views
 include scripts/engine_liberty.mk
@@ -141,6 +141,24 @@ $(LIBERTY_RUNS): check-liberty-%: $(TILE_NETLIST) $(TILE_SPEF)
 	$(PYTHON) scripts/check_liberty.py --lib $(LIBERTY_LIB) --arcs $(CHECKS)/reports/arcs_$*.csv \
 	    --load $(TILE_OUTPUT_LOAD) --pin-load --report $(CHECKS)/reports/liberty_$*.csv
 
+# Every bench run with the lane-choice monitor bound into the dispatcher
+# Sign-off's bench takes no bind, so the monitor runs here, on the RTL, and
+# fails a run on the first grant that breaks the choice rule.
+BENCH_PLUSARGS := $(shell $(PYTHON) -c "import json; print(len(json.load(open('designs/sae_engine.json'))['bench']['plusargs']))")
+CHOICE_RUNS := $(addprefix check-choice-,$(shell seq 1 $(BENCH_PLUSARGS)))
+CHOICE_RTL ?= $(RESET_RTL)
+CHOICE_LIST := $(CHECKS)/choice.f
+
+check-choice: $(CHOICE_RUNS)
+
+$(CHOICE_LIST): FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_MODELS) $(abspath $(CHOICE_RTL) tb/sae_engine_tb.sv tb/sae_dispatch_monitor.sv) > $@
+
+$(CHOICE_RUNS): check-choice-%: $(CHOICE_LIST)
+	$(call run_check_sim,$(CHOICE_LIST),sae_engine_tb,choice_$*,\
+	    $$($(PYTHON) -c "import json; print(json.load(open('designs/sae_engine.json'))['bench']['plusargs'][$* - 1])"))
+
 # Floorplan, pin, layer, scan, SLVT and utilization targets of the final layouts
 check-layout-targets:
 	@test -f $(ENGINE_FINAL_DEF) -a -f $(TILE_FINAL_DEF) || { echo "check: FAIL no final layout of both levels"; exit 1; }
@@ -169,6 +187,16 @@ checks-test-reset:
 	! $(SUBMAKE) check-reset-rtl RESET_RTL=tests/cases/reset_x_engine.sv > $(CHECK_CASES)/reset.txt 2>&1
 	grep -m1 'reset: FAIL cycle 8:' $(CHECKS)/logs/reset_rtl.log
 
+checks-test-choice:
+	@mkdir -p $(CHECK_CASES)/choice
+	@echo "test: lane-choice monitor on a dispatcher that drops the queued count's low bit"
+	sed -f tests/cases/choice_lsb.sed rtl/sae_dispatch.sv > $(CHECK_CASES)/choice/sae_dispatch.sv
+	! cmp -s rtl/sae_dispatch.sv $(CHECK_CASES)/choice/sae_dispatch.sv
+	! $(SUBMAKE) check-choice-1 CHOICE_LIST=$(CHECK_CASES)/choice/choice.f \
+	    CHOICE_RTL="$(filter-out rtl/sae_dispatch.sv,$(RESET_RTL)) $(CHECK_CASES)/choice/sae_dispatch.sv" \
+	    > $(CHECK_CASES)/choice.txt 2>&1
+	grep -m1 'FAIL in lane choice' $(CHECKS)/logs/choice_1.log
+
 checks-test-liberty:
 	@mkdir -p $(CHECK_CASES)
 	@echo "test: liberty check of the fast view against slow-corner timing"
@@ -187,6 +215,6 @@ checks-test-flat:
 checks-test-layout:
 	$(PYTHON) tests/check_floorplan_test.py
 
-.PHONY: checks checks-test $(CHECK_TARGETS) check-scan-tile check-scan-engine check-reset-rtl check-reset-synth \
+.PHONY: checks checks-test $(CHECK_TARGETS) $(CHOICE_RUNS) checks-test-choice check-scan-tile check-scan-engine check-reset-rtl check-reset-synth \
     check-netlists check-parasitics checks-test-scan checks-test-reset checks-test-liberty checks-test-flat \
     checks-test-layout $(FLAT_RUNS) $(CLOCK_RUNS) $(LIBERTY_RUNS)
