@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--routed", action="store_true", help="draw the upper metal layers too")
     args = parser.parse_args()
 
     # Read the placement with cell and macro outlines only
@@ -28,7 +29,7 @@ def main():
     lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
     lefdef.produce_cell_outlines = True
     for name in ("placement_blockages", "routing", "special_routing", "obstructions", "pins", "lef_pins"):
-        setattr(lefdef, "produce_" + name, False)
+        setattr(lefdef, "produce_" + name, args.routed and name in ("routing", "special_routing"))
 
     print(f"picture: reading {args.def_file}")
     view = lay.LayoutView()
@@ -36,11 +37,27 @@ def main():
     view.max_hier()
     view.add_missing_layers()
 
+    # Show the cells' outlines one level down only, so that the spine's
+    # standard cells do not hide its wires
+    if args.routed:
+        view.min_hier_levels = 0
+        view.max_hier_levels = 1
+
     # Draw the outlines alone, as frames on white
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    # Metals from M4 up get a colour each, the supply layers the palest
+    metal_colours = {"M4": 0xD9A441, "M5": 0x4E9A4E, "M6": 0xB04A8C, "M7": 0x3C78C8}
+    layout = view.active_cellview().layout()
     for layer in view.each_layer():
+        name = layout.get_info(layer.layer_index()).name if layer.layer_index() >= 0 else ""
+        if args.routed and name in metal_colours:
+            layer.visible = True
+            layer.fill_color = layer.frame_color = metal_colours[name]
+            layer.dither_pattern = 0
+            continue
         layer.visible = layer.source.startswith("OUTLINE")
         layer.dither_pattern = 1
         layer.frame_color = 0x1F4E8C
