@@ -202,7 +202,8 @@ second review of the plan, and D1 onward from the design work itself.
        or extracted. The flow's extraction then lies within 4.1 ps of sign-off's
        at SS and 1.4 ps at FF on the near-critical endpoints, and the ECO repairs
        setup to 15 ps. The ECO reads no sign-off run's parasitics.
-     - Correlation sessions on the engine-06 layout; clean rebuild engine-07.
+     - Correlation sessions on the engine-06 layout; clean rebuild engine-07
+       (ECO +15.2 ps in the flow, +18.5 ps in sign-off).
    * - D12
      - The placement repair buffered some weight-stream nets for loads that its
        logic rebuild then removed. The repeater chain of ``wgt_data[511]`` ran
@@ -212,4 +213,4 @@ second review of the plan, and D1 onward from the design work itself.
        are taken out, but for the port buffer, and repaired again.
      - Trial layouts on the engine-06 floorplan (global-route WNS -9.0 to
        +18.1 ps, ECO +13.7 to +36.2 ps, no later clock needed); clean rebuild
-       engine-07.
+       engine-07 (sign-off setup +6.0 to +18.5 ps).

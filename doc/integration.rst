@@ -3,18 +3,58 @@ Integration notes
 
 ``sae_engine`` is a hard macro of 435.456 x 290.520 um that you place in a row of
 64 abutted engines, east to west, on one activation chain. This page gives what
-you need to place, connect and time it. The ports and their behaviour are in the
-interface page, and the figures here come from the runs named in the README.
+you need to place, connect, time and test it from the hand-off views. The ports
+and their behaviour are in the interface page, every pin's place is in the pin
+order page, and the figures here come from the runs that the README names.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of one build into ``build/handoff``. Each
+view comes from the routed layouts of that build, and the target fails if one is
+missing or empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``sae_engine.gds``
+     - The engine's layout with the sixteen tiles merged in. The SRAMs are the
+       kit's placeholder register files and stay empty cells.
+   * - ``sae_engine.lef``
+     - The abstract: pins, obstructions on every layer that the engine uses,
+       and the M9 supply straps as pins.
+   * - ``sae_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models at each corner, written one corner a session.
+   * - ``sae_engine.v``, ``sae_tile.v``
+     - The scan-inserted netlists of the engine and the tile, without fillers,
+       decaps and taps.
+   * - ``sae_engine_ss.spef`` (and TT, FF), ``sae_tile_ss.spef`` (and TT, FF)
+     - Parasitics of each level. The kit has one set of extraction rules, so
+       the three corners hold the same extraction.
+   * - ``sae_engine_func.sdc``, ``sae_engine_shift.sdc``
+     - The engine's constraints in each mode, as sign-off applies them, with
+       ``scan_en`` held by case analysis.
+   * - ``pin_order.rst``
+     - The pin order page, written from the final layout after its pins were
+       checked against the abstract.
+
+The SDC files name the engine's own register that serves as the reference of its
+port budgets, so you can use them only with the engine's netlist, not with its
+Liberty models.
 
 Abutment
 --------
 
 Every ``act_out_*`` pin on the east edge sits at the same y offset, on the same
-layer and with the same width as its ``act_in_*`` partner on the west edge, so
-that two engines placed side by side connect with no routing. The die width is
+layer (M6) and with the same width as its ``act_in_*`` partner on the west edge,
+so that two engines placed side by side connect with no routing. The die width is
 252 times 1.728 um, which is a whole number of placement sites (0.054 um) and of
 groups of three M7 tracks (0.192 um), so the pattern of tracks and sites
-continues unbroken across the row.
+continues unbroken across the row. Place every engine in the same orientation
+(R0), with no gap.
 
 The engine leaves one M7 track in three free of any shape for your global buses.
 The M7 tracks lie at x = 0.016 + 0.064 k um from the engine's west edge, and the
@@ -45,29 +85,83 @@ Pins
      - M7, on tracks that are not reserved.
    * - ``VDD``, ``VSS``
      - top
-     - M9 straps over the whole engine.
+     - 41 M9 straps each, 1.6 um wide, over the whole engine.
 
-The weight and result ports expect their far ends across the chip, with a
-``BUFx4_ASAP7_75t_L`` driver and 10 fF of load. The chain and ``err`` expect 4 fF.
+Every pin is 0.032 um wide and 0.384 um deep. The weight and result ports expect
+their far ends across the chip, with a ``BUFx4_ASAP7_75t_L`` driver and 10 fF of
+load. The chain and ``err`` expect 4 fF. Feed the M9 straps from your bumps or
+your own grid above them. The static drop that sign-off reads with the straps
+fed at their ends is given in the README.
 
-Timing
-------
+Timing from the models
+----------------------
 
-Time the engine from its Liberty models alone, at SS, TT and FF. The port budgets
-that the engine meets are the specification's: 400 ps on the chain in and out,
-550 ps on the weight stream (``wgt_ready`` included, since it travels the same
-wire back), 450 ps on the result port, and 400 ps on ``engine_id`` and ``err``,
-each counted from the mean clock arrival at the port registers. In scan shift
-(100 MHz) every port has 4 ns.
+Time the engine from its Liberty models alone, at SS, TT and FF, with the same
+clock uncertainty (30 ps setup, 8 ps hold) and OCV derates (5% early and late)
+as sign-off. The models' setup and hold arcs already hold the derates, and their
+clock-to-output arcs do not, so apply the derates to the launching arcs and not
+again to the checks. The models include the engine's clock insertion, so time
+them with a propagated clock.
+
+The port budgets that the engine meets are the specification's: 400 ps on the
+chain in and out, 550 ps on the weight stream (``wgt_ready`` included, since it
+travels the same wire back), 450 ps on the result port, and 400 ps on
+``engine_id`` and ``err``, each counted from the mean clock arrival at the
+engine's registers. In scan shift (100 MHz) every port has 4 ns.
 
 Two engines that abut pass a chain word from one's east register to the next
-one's west register, so this path is the only timing arc between engines. The
-engine's chain output and input budgets add up to 800 ps, which leaves 200 ps of
-the 1.0 ns period for clock skew between neighbours and for the pin-to-pin wire,
-which is zero length at abutment.
+one's west register, so this path is the only timing arc between engines.
+``make checks`` places two engines from the abstract, checks that all 259 chain
+pins meet across the shared edge, and times the chain from the models with both
+``clk`` pins on one chip clock. On the clean build (engine-07) it reads:
 
-Reset and power-up
-------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup slack (func)
+     - Hold slack (both modes)
+     - East clock may be earlier by
+     - East clock may be later by
+   * - SS
+     - +235.4 ps
+     - +351.9 ps
+     - 235.4 ps
+     - 351.9 ps
+   * - TT
+     - +445.4 ps
+     - +252.5 ps
+     - 445.4 ps
+     - 252.5 ps
+   * - FF
+     - +563.0 ps
+     - +192.6 ps
+     - 563.0 ps
+     - 192.6 ps
+
+In shift, setup has 9 ns more. Over all corners, a neighbour's clock may arrive
+up to 235.4 ps earlier (setup at SS) or 192.6 ps later (hold at FF) than its west
+neighbour's. Keep the skew of your clock distribution between neighbours well
+inside that window.
+
+The same two-engine path, timed flat from both engines' extracted netlists with
+all 32 tiles annotated, gives a worst setup slack 3.1 ps better than the models
+at SS (+238.5 ps) and 2.5 ps better at FF, and a worst hold slack 0.4 ps better
+at SS and 1.4 ps better at FF. Per bit, the models lie between 6.4 ps below and
+1.2 ps above flat timing. The project's Liberty check holds every boundary arc
+of the engine's models to flat timing within 5 ps or 3%. The worst arcs are the
+setup arcs of the weight stream at a 40 ps input slew, where the models read
+4.0 ps optimistic at every corner, because the wire behind the pin slows with
+the input slew more than the model's slew axis shows.
+
+Clock, reset and power-up
+-------------------------
+
+The clock enters at ``clk`` on the centre of the south edge and reaches the
+engine's registers about 300 ps later at TT (407 ps at SS). The models hold that insertion
+and take the slew at ``clk`` as an input of their tables, so your timer adds only
+your own tree up to the pin.
 
 Hold every engine's ``rst_n`` low for at least 200 cycles at power-up with
 ``act_in_valid`` low at the west end of the row, so that unknown chain contents
@@ -81,20 +175,19 @@ block and the first weight beat. Address it to the engine's ID or broadcast it.
 Scan
 ----
 
-The engine has 56 scan chains of at most 2,000 flops: chains 3t to 3t+2 run
+The engine has 56 scan chains of at most 1,132 flops: chains 3t to 3t+2 run
 through tile t, and chains 48 to 55 through the spine. ``scan_en`` high selects
 shift and lets every clock gate pass the clock. Shift at 100 MHz. The scan flop of
 the kit has only an inverted output, so each chain inverts the data once per
-flop.
+flop. ``make checks`` shifts a pattern through every chain of the final netlist.
 
-Hand-off views
---------------
+The typical-only SRAM model
+---------------------------
 
-The hand-off holds the GDS, the LEF abstract, Liberty models at SS, TT and FF,
-the scan-inserted netlist, the SPEF and the SDC of both modes. The Makefile
-builds the GDS and the netlist of both levels, the abstract and the models of
-both levels (``make BLOCK=sae_engine views VIEW_STAGE=eco`` for the engine, each
-corner in a session of its own from an SDC without ``set_driving_cell``), and
-the SPEF through ``make checks``. The project's Liberty check compares the
-tile's models with its extracted timing; the engine's models have no such
-comparison yet.
+The four SRAMs are the kit's placeholder register files, with a Liberty model at
+the typical corner only and no layout. Sign-off and the project's checks time
+them at every corner from that model with 10% derates in place of 5%, and read
+their power from it. The timing of the paths into and out of the SRAMs, the
+power and the static drop are therefore estimates, and the GDS holds an empty
+cell for each SRAM. A real memory must replace them, with its own views at SS
+and FF, before the engine's figures hold.

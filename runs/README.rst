@@ -3,9 +3,10 @@ Runs
 
 Each row is a run of the flow that decided something. Setup slack is at SS with
 5% derates and 30 ps of uncertainty, hold at FF. Placement figures use ideal
-clocks. Area is the standard-cell area of the level, macros excluded. tile-02
-was made in a clean build folder; later runs took over the stages whose
-input keys had not changed from the build before them, as each record says.
+clocks. Area is the standard-cell area of the level, macros excluded. tile-02,
+tile-04 and engine-07 were made in clean build folders; the runs between them
+took over the stages whose input keys had not changed from the build before
+them, as each record says. Setup and hold of the routed runs are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,36 @@ input keys had not changed from the build before them, as each record says.
      - 0
      - 0
      - 9,862 um2, 79,306 cells
+   * - engine-07 trial, no rebuffering
+     - global route
+     - -9.0
+     - -28.9
+     - not timed
+     - 0
+     - not routed
+     - engine-06 floorplan and tile views
+   * - engine-07 trial, rebuffering
+     - global route
+     - +18.1
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - engine-06 floorplan and tile views
+   * - tile-04
+     - routing and ECO
+     - +49.6
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,326 um2, 13,563 cells
+   * - engine-07
+     - routing and ECO
+     - +18.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,878 um2, 77,195 cells
+
