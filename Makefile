@@ -169,7 +169,9 @@ equivalence: $(OUT)/place.odb
 # Continuous integration: function at both levels, the tile through placement
 # with its checks and equivalence, the early constraint checks of both levels,
 # and the engine's floorplan check
-SIGNOFF ?= signoff
+# Sign-off runs hold scan_en by case analysis, so the flow's free scan_en
+# must not reach them from make's environment
+SIGNOFF ?= env -u SCAN_EN_FREE signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 # Extra options of the whole sign-off runs (--record, --release)
 SIGNOFF_FLAGS ?=
