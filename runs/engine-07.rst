@@ -9,6 +9,20 @@ build or sign-off run. The engine's sign-off ended ``SIGNOFF PASS sae_engine: 28
 (``reports/sae_engine_signoff.txt``), and both levels' figures were recorded in
 ``signoff.csv``. The whole target took 1 hour 54 minutes (6,820 s), with the four DRC runs below beside it for most of that time.
 
+The sign-off runs that ``make signoff`` started inherited ``SCAN_EN_FREE=1``
+from make's environment, which the flow's stages use, so they timed ``scan_en``
+free with its multicycle paths where sign-off's modes hold it by case analysis.
+They passed, but their exception and endpoint counts (2 exceptions, 80,550
+timed endpoints) differed from a run started outside make (1 and 62,714), and
+the first release run failed ``record`` on them. The Makefile now starts
+sign-off without that variable (commit ``d03ebb6``). A whole run on the same
+build, started outside make with ``--record`` (``signoff run
+signoff/sae_engine.toml -D build=build -j 8 --record``, 69 minutes), ended
+``SIGNOFF PASS sae_engine: 29 passed`` (``reports/sae_engine_record.txt``) with
+the same slack, drop, clock and power figures, and mutants at 100% of all and
+100% of control, since the bench's new run ``test=hold`` catches mutant 106.
+Its record is the one committed.
+
 Three flow changes came before this run, each from a report.
 
 The constraints' port budgets count from the register nearest the mean clock

@@ -9,6 +9,18 @@ run. It ended ``SIGNOFF PASS sae_tile: 26 passed``
 because the clone stood outside the project's usual folder and found no
 locked copy to compare. ``signoff lock`` passes in the project's own checkout.
 
+The sign-off runs that ``make signoff`` started inherited ``SCAN_EN_FREE=1``
+from make's environment, which the flow's stages use, so they timed ``scan_en``
+free with its multicycle paths where sign-off's modes hold it by case analysis.
+They passed, but their exception and endpoint counts (2 exceptions, 20,966
+timed endpoints) differed from those of a run started outside make (1 and
+14,158), so the first release run failed ``record``. The Makefile now starts
+sign-off without that variable (commit ``d03ebb6``), and a whole run on the same
+build, started outside make with ``--record`` (``signoff run
+signoff/sae_tile.toml -D build=build -j 8 --record``), ended ``SIGNOFF PASS
+sae_tile: 27 passed`` with the same slack, drop and power. Its record, which
+also holds the bench's new window release margin, is the one committed.
+
 The tile's flow changed in two ways since tile-03. Every timed stage reads its
 constraints after the wires are estimated or extracted, so the port budgets'
 reference register is picked on real wires, as sign-off picks it. The routed
