@@ -122,3 +122,13 @@ slack is the thinnest figure. It is set by the chain outputs, whose budget the
 flat check counts from the mean arrival over every flop, tiles included.
 
 ``make handoff`` built 16 views from this build (``handoff: PASS 16 views``).
+
+Release
+-------
+
+On the same build, ``signoff run signoff/sae_engine.toml -D build=build -j 8
+--release`` from commit ``649b2da`` (the checkout of ``d03ebb6`` with the record
+above) ended ``SIGNOFF PASS sae_engine: 30 passed`` in 73 minutes
+(``reports/sae_engine_release.txt``). It is release 1.0. The first release
+attempt, before the record was renewed, failed ``record`` only, as described
+above.

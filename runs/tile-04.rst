@@ -58,3 +58,7 @@ utilization stayed at 58.2%.
 
 The project's utilization check now judges the placed tile, where the floorplan
 sets the 58%, and passes at 58.2%. The routed figure is reported beside it.
+
+The release run on the same build (``signoff run signoff/sae_tile.toml -D
+build=build -j 8 --release``, from commit ``649b2da``) ended ``SIGNOFF PASS
+sae_tile: 28 passed`` (``reports/sae_tile_release.txt``).
