@@ -76,7 +76,7 @@ comma := ,
 # Project checks, each logged in $(CHECKS)/logs. The progress lines of a
 # session pass the filter, the tool's own chatter stays in the log.
 CHECK_TIMEOUT ?= 1800
-CHECK_PROGRESS := ^(export|flat|clock|arcs|scan|reset|simulation|two|abut|liberty|Error|ERROR)
+CHECK_PROGRESS := ^(export|flat|clock|arcs|scan|reset|simulation|two|abut|liberty|gating|Error|ERROR)
 
 # One layout-tool session: $(1) script, $(2) log name, $(3) environment
 define run_check_session
@@ -85,6 +85,9 @@ define run_check_session
 	$(3) timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit $(1) 2>&1 | tee $(CHECKS)/logs/$(2).log \
 	    | { grep --line-buffered -E '$(CHECK_PROGRESS)' || true; }
 endef
+
+# Options of a check simulation that runs beside others on one thread
+CHECK_SIM_ONE_THREAD := --threads 1 --build-threads 1
 
 # One simulation of cell netlists or RTL: $(1) file list, $(2) top, $(3) log
 # name, $(4) defines. Cell models run without their timing blocks, and the
@@ -95,4 +98,44 @@ define run_check_sim
 	timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) -nospecify --seed 1 $(4) 2>&1 \
 	    | tee $(CHECKS)/logs/$(3).log | { grep --line-buffered -E '$(CHECK_PROGRESS)|PASS' || true; }
 	@grep -q '^[A-Z]* PASS$$' $(CHECKS)/logs/$(3).log
+endef
+
+# Power of the finished layouts (scripts/power.mk), each step logged in
+# $(POWER_DIR)/logs. The simulator runs on one thread, so that a rerun
+# gives the same activity; the build takes up to eight jobs.
+POWER_TIMEOUT ?= 2400
+
+# Gate-level workload with SAIF: $(1) file list, $(2) top, $(3) work folder,
+# $(4) SAIF to write, $(5) plusargs. The run must end with the bench's PASS.
+define run_power_gatesim
+	@mkdir -p $(POWER_DIR)/logs $(3)
+	@echo "power: gate-level build of $(2) from $(1)"
+	cd $(3) && timeout $(POWER_TIMEOUT) $(POPPY) verilate --binary --trace-saif --trace-underscore --timing \
+	    --threads 1 -j 8 --build-jobs 8 -Wno-fatal -f $(abspath $(1)) --top-module $(2) \
+	    > $(abspath $(POWER_DIR))/logs/gatesim_build.log 2>&1
+	@echo "power: gate-level workload run, SAIF to $(4)"
+	rm -f $(4)
+	cd $(3) && timeout $(POWER_TIMEOUT) ./obj_dir/V$(2) +power_dump=$(abspath $(4)) $(5) \
+	    > $(abspath $(POWER_DIR))/logs/gatesim_run.log 2>&1
+	@grep -q '^BENCH PASS$$' $(POWER_DIR)/logs/gatesim_run.log || { echo "power: FAIL gate-level run did not pass"; exit 1; }
+	@test -s $(4) || { echo "power: FAIL no SAIF written"; exit 1; }
+endef
+
+# RTL workload with the bank monitor: $(1) file list, $(2) top, $(3) plusargs
+define run_power_rtlsim
+	@mkdir -p $(POWER_DIR)/logs
+	@echo "power: RTL workload with $(2)"
+	timeout $(POWER_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads 1 $(3) \
+	    > $(POWER_DIR)/logs/banks_sim.log 2>&1
+	@grep -q '^BENCH PASS$$' $(POWER_DIR)/logs/banks_sim.log || { echo "power: FAIL RTL run did not pass"; exit 1; }
+endef
+
+# One timer session of the power scripts: $(1) script, $(2) log name, $(3) environment
+define run_power_session
+	@mkdir -p $(POWER_DIR)/logs
+	@echo "power: session $(1) ($(2))"
+	$(3) timeout $(POWER_TIMEOUT) $(LAYPNR) -threads 8 -exit $(1) > $(POWER_DIR)/logs/$(2).log 2>&1 \
+	    || { echo "power: FAIL session $(2), see $(POWER_DIR)/logs/$(2).log"; grep -E '^(Error|power:)' $(POWER_DIR)/logs/$(2).log | tail -5; exit 1; }
+	@grep -E '^power:' $(POWER_DIR)/logs/$(2).log
+	@grep -q '^power: DONE$$' $(POWER_DIR)/logs/$(2).log || { echo "power: FAIL session $(2) did not finish"; exit 1; }
 endef
