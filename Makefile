@@ -32,6 +32,7 @@ FLOW_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan_sw
 include flow/sae_engine/engine.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/power.mk
 
 .PHONY: model synth floorplan pdn place cts route eco views final gds check-floorplan ci-flow equivalence clean-block FORCE
 
