@@ -341,7 +341,10 @@ Candidate list
 
 Group bus
    The issued slots, with their lane IDs and tags, are registered onto the group
-   bus. A tile writes them into the FIFO one cycle later. ``pop`` and
+   bus. The bus has a west copy for tiles 0 to 3 and 8 to 11 (lane bit 3 low) and
+   an east copy for the other eight tiles. A slot is loaded only into the copy of
+   the half that holds its lane, and each copy's valid bit of that slot is low in
+   every other cycle. A tile writes the slots into the FIFO one cycle later. ``pop`` and
    ``rd_busy`` of every tile pass one register in the spine on the
    way back.
 
@@ -577,6 +580,126 @@ M5 straps every 2.16 um and M6 straps every 3.24 um over its M4 rails, and M7
 straps of its own every 1.152 um up to M8, since a single M7 track reads
 12.5 ohm/um and an SRAM draws 7.5 mW. Tap columns stand 8 um apart in both
 levels, closer than the windows that the sign-off deck checks.
+
+Clock gating
+------------
+
+Every bank of 32 flops or more that holds its value in most cycles of the
+workload sits behind a clock gate of its own (``sae_clock_gate``), whose enable
+is the bank's load condition. The gate latches the enable while the clock is
+low, so a bank loads at exactly the edges at which a load-enabled register
+would, including the edge at which its enable falls. The gate's test enable is
+``scan_en``. While it is high the gate passes every clock edge, so the scan
+chains shift through gated banks as through any other, and a capture cycle
+with ``scan_en`` low follows the enable as in normal operation. Gated banks
+have no reset and hold only data that a valid bit outside the bank qualifies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 8 34 20
+
+   * - Bank
+     - Flops a gate
+     - Gates
+     - Enable
+     - Stays on the free clock
+   * - Weight FIFO entry e
+     - 125
+     - 2 a lane
+     - ``wr_valid`` and the write pointer at e
+     - full bits, pointers
+   * - Result register
+     - 135
+     - 1 a lane
+     - L3 holds a last nonzero and the lane does not stall
+     - ``res_valid``
+   * - Register-file word (release 1.0)
+     - 256
+     - 8 a tile
+     - ``rf_wr_valid`` and ``rf_wr_word`` at the word
+     - register-file tag
+   * - Group bus slot k, half h
+     - 125
+     - 8
+     - head beat valid, slot k not yet issued and not empty, its lane in half h
+     - valid bits, lane IDs
+   * - Input skid tail
+     - 528
+     - 1
+     - ``wgt_valid`` taken while the head stays or the tail is full
+     - valid bits, head beat, issued-slot mask
+   * - Block FIFO word
+     - 256
+     - 8
+     - a word is taken at the write pointer
+     - pointers, word counter
+   * - Register-file write bus
+     - 256
+     - 1
+     - a word leaves the FIFO
+     - ``rf_wr_valid``, word index, tag
+   * - Collection slot
+     - 135
+     - 16
+     - the slot takes a row from upstream or a lane
+     - slot valid, round-robin state
+   * - Tracker skid tail
+     - 267
+     - 1
+     - read data arrives while the head is full
+     - valid bits, head
+
+The group bus's payload enable covers every cycle in which the slot waits with
+its beat, and so its issue cycle. Loading in a cycle without issue is harmless,
+because the slot's valid bit is registered on the free clock from the issue
+itself and a tile ignores a slot whose valid bit is low. The lane IDs also stay
+on the free clock, in one copy for both halves, because the tile's FIFO gate
+enables start at them. The head beat of the input skid buffer moves in most
+cycles and feeds the issue logic, so it stays free too.
+
+Every enable is a function of registers that reset, or of ``wgt_valid`` taken
+by the registered ``wgt_ready``, which is low in reset. The block FIFO's enable
+comes from the centre chain register, which has no reset, but the block stage
+takes a word only out of reset and with ``CTRL`` enabled. Nothing is loaded into
+a gated bank before the first cycle out of reset, and no port reads a gated
+bank before its valid bit is set.
+
+Each gate's clock pin is a sink of its level's tree and drives a tree of its own
+over its bank. The tile's tree builder balances the gated branches against the
+free ones, as it does for the register file's gates. At the engine level the
+gates hang on the spine's register tree, and their banks are reached about one
+gate delay and one buffer level later than the free spine registers. The
+spine's delay line aims at the mean over every spine flop, gated or not. The
+flat insertion and skew caps of 595 ps and 100 ps stand.
+
+An enable reaches its gate one gate delay and a subtree before the bank's own
+clock, so an enable path has that much less time than a data path into the
+same bank. The tile's FIFO gate enables start at the group bus's valid bits and
+lane IDs, which leave free spine registers and arrive within the tile's 350 ps
+input budget. The input skid buffer's tail enable starts at ``wgt_valid``,
+whose fan-out was the worst path of release 1.0. It now drives one gate enable
+instead of 528 load selects. Hold at every gate enable is checked at the fast
+corner like any other.
+
+The group bus copy of a half toggles only for slots issued to that half, which
+halves the bus's toggles at every tile. Tiles 0 to 3 and 8 to 11 stand in
+columns 0 to 3 and take the west copy, and tiles 4 to 7 and 12 to 15 stand in
+columns 4 to 7 and take the east copy, so the half is lane bit 3. The two
+copies take the place of the one bus, each over its own half, so the east-west
+tracks over the tile rows do not change, and no wire is added on M7 or across
+the reserved M7 tracks. The dispatcher's group register grows from 524 to 1,028
+flops, 1,000 of them gated. Copies for each tile column would cut the toggles
+further, but the copies for the outer columns would cross the inner ones, up to
+four buses side by side over the inner columns, which the M6 band over the tile
+rows cannot hold.
+
+The accumulators and the L2 and L3 payload registers load in most cycles of the
+workload and stay on the free clock. The activation chain forwards a word in
+every cycle, also in reset, and stays free. Synthesis adds no clock gate of its
+own.
+
+Scan
+----
 
 Every flop is a scan flop. Each tile has three chains of at most 2,000 flops, each
 brought out as an engine chain, and the spine has eight. Shift runs at 100 MHz,
