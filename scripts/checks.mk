@@ -26,8 +26,10 @@ FLAT_MODES := func shift
 CLOCK_CORNERS := SS TT FF
 LIBERTY_CORNERS := SS TT FF
 
-CHECK_TARGETS := check-scan check-reset check-choice check-flat-timing check-clock check-liberty check-layout-targets
-CHECK_TESTS := checks-test-scan checks-test-reset checks-test-choice checks-test-liberty checks-test-flat checks-test-layout
+CHECK_TARGETS := check-scan check-reset check-choice check-gating check-flat-timing check-clock check-liberty \
+    check-layout-targets
+CHECK_TESTS := checks-test-scan checks-test-reset checks-test-choice checks-test-gating checks-test-liberty \
+    checks-test-flat checks-test-layout
 
 # Checks of the engine's hand-off views
 include scripts/engine_liberty.mk
@@ -159,6 +161,45 @@ $(CHOICE_RUNS): check-choice-%: $(CHOICE_LIST)
 	$(call run_check_sim,$(CHOICE_LIST),sae_engine_tb,choice_$*,\
 	    $$($(PYTHON) -c "import json; print(json.load(open('designs/sae_engine.json'))['bench']['plusargs'][$* - 1])"))
 
+# Clock gating: every bench run in lockstep with release 1.0, and the
+# workload with every gate's passed cycles counted. The release RTL is taken
+# from git at each run and its modules renamed, so both engines elaborate side
+# by side with the shared cell and memory models.
+GATING := $(CHECKS)/gating
+GATING_RELEASE := 649b2da
+GATING_RTL ?= $(RESET_RTL)
+LOCKSTEP_RUNS := $(addprefix check-gating-lockstep-,$(shell seq 1 $(BENCH_PLUSARGS)))
+LOCKSTEP_LIST ?= $(GATING)/lockstep.f
+ACTIVITY_LIST ?= $(GATING)/activity.f
+BENCH_ARGS = $$($(PYTHON) -c "import json; print(json.load(open('designs/sae_engine.json'))['bench']['plusargs'][$(1) - 1])")
+
+check-gating: check-gating-lockstep check-gating-activity
+check-gating-lockstep: $(LOCKSTEP_RUNS)
+
+$(GATING)/release/files.f: FORCE
+	$(PYTHON) tests/gating/release_rtl.py --commit $(GATING_RELEASE) --prefix r10_ --out $(@D)
+
+$(LOCKSTEP_LIST): $(GATING)/release/files.f FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_MODELS) $(abspath $(GATING_RTL)) > $@
+	cat $(GATING)/release/files.f >> $@
+	printf '%s\n' $(abspath tb/sae_engine_tb.sv tests/gating/sae_lockstep.sv) >> $@
+
+$(LOCKSTEP_RUNS): check-gating-lockstep-%: $(LOCKSTEP_LIST)
+	$(call run_check_sim,$(LOCKSTEP_LIST),sae_engine_tb,lockstep_$*,$(CHECK_SIM_ONE_THREAD) $(call BENCH_ARGS,$*))
+	@grep -q '^LOCKSTEP PASS$$' $(CHECKS)/logs/lockstep_$*.log \
+	    || { echo "check: FAIL no lockstep result in $(CHECKS)/logs/lockstep_$*.log"; exit 1; }
+
+$(ACTIVITY_LIST): FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_MODELS) $(abspath $(GATING_RTL) tb/sae_engine_tb.sv tests/gating/sae_gate_activity.sv) > $@
+
+check-gating-activity: $(ACTIVITY_LIST)
+	@mkdir -p $(CHECKS)/reports
+	$(call run_check_sim,$(ACTIVITY_LIST),sae_engine_tb,gating_activity,$(CHECK_SIM_ONE_THREAD) $(call BENCH_ARGS,1))
+	$(PYTHON) tests/gating/gate_activity.py --log $(CHECKS)/logs/gating_activity.log \
+	    --csv $(CHECKS)/reports/gating_activity.csv
+
 # Floorplan, pin, layer, scan, SLVT and utilization targets of the final layouts
 check-layout-targets:
 	@test -f $(ENGINE_FINAL_DEF) -a -f $(TILE_FINAL_DEF) || { echo "check: FAIL no final layout of both levels"; exit 1; }
@@ -197,6 +238,41 @@ checks-test-choice:
 	    > $(CHECK_CASES)/choice.txt 2>&1
 	grep -m1 'FAIL in lane choice' $(CHECKS)/logs/choice_1.log
 
+checks-test-gating: checks-test-gating-lockstep checks-test-gating-activity
+
+checks-test-gating-lockstep:
+	@mkdir -p $(CHECK_CASES)/gating
+	@echo "test: lockstep check on a group bus that steers slots by lane bit 2"
+	sed -f tests/cases/gating_lane_bit.sed rtl/sae_dispatch.sv > $(CHECK_CASES)/gating/sae_dispatch.sv
+	! cmp -s rtl/sae_dispatch.sv $(CHECK_CASES)/gating/sae_dispatch.sv
+	! $(SUBMAKE) check-gating-lockstep-1 LOCKSTEP_LIST=$(CHECK_CASES)/gating/lockstep.f \
+	    GATING_RTL="$(filter-out rtl/sae_dispatch.sv,$(RESET_RTL)) $(CHECK_CASES)/gating/sae_dispatch.sv" \
+	    > $(CHECK_CASES)/gating_lockstep.txt 2>&1
+	grep -m1 'gating: lockstep FAIL at cycle' $(CHECKS)/logs/lockstep_1.log
+
+checks-test-gating-activity:
+	@mkdir -p $(CHECK_CASES)/gating
+	@echo "test: activity table of a run that lost the tracker gate's line"
+	$(SUBMAKE) check-gating-activity > $(CHECK_CASES)/gating_activity.txt 2>&1
+	grep -v 'u_tracker\.u_tail_gate passed' $(CHECKS)/logs/gating_activity.log > $(CHECK_CASES)/gating/activity_short.log
+	! $(PYTHON) tests/gating/gate_activity.py --log $(CHECK_CASES)/gating/activity_short.log \
+	    --csv $(CHECK_CASES)/gating/activity_short.csv > $(CHECK_CASES)/gating_short.txt 2>&1
+	grep 'tracker_skid_tail: 0 gates, the specification gives 1' $(CHECK_CASES)/gating_short.txt
+	@echo "test: activity check on clock gates with the test enable tied high"
+	sed -f tests/cases/gating_test_high.sed rtl/sae_clock_gate.sv > $(CHECK_CASES)/gating/sae_clock_gate.sv
+	! cmp -s rtl/sae_clock_gate.sv $(CHECK_CASES)/gating/sae_clock_gate.sv
+	! $(SUBMAKE) check-gating-activity ACTIVITY_LIST=$(CHECK_CASES)/gating/activity_high.f \
+	    GATING_RTL="$(filter-out rtl/sae_clock_gate.sv,$(RESET_RTL)) $(CHECK_CASES)/gating/sae_clock_gate.sv" \
+	    > $(CHECK_CASES)/gating_test_high.txt 2>&1
+	grep -m1 'gating: activity FAIL at cycle .* gclk rose with en . and scan_en 0' $(CHECKS)/logs/gating_activity.log
+	@echo "test: activity check on a write bus gate that is always enabled"
+	sed -f tests/cases/gating_bus_free.sed rtl/sae_block_stage.sv > $(CHECK_CASES)/gating/sae_block_stage.sv
+	! cmp -s rtl/sae_block_stage.sv $(CHECK_CASES)/gating/sae_block_stage.sv
+	! $(SUBMAKE) check-gating-activity ACTIVITY_LIST=$(CHECK_CASES)/gating/activity_free.f \
+	    GATING_RTL="$(filter-out rtl/sae_block_stage.sv,$(RESET_RTL)) $(CHECK_CASES)/gating/sae_block_stage.sv" \
+	    > $(CHECK_CASES)/gating_bus_free.txt 2>&1
+	grep -m1 'gating: activity FAIL gate .*u_bus_gate passed every one of' $(CHECKS)/logs/gating_activity.log
+
 checks-test-liberty:
 	@mkdir -p $(CHECK_CASES)
 	@echo "test: liberty check of the fast view against slow-corner timing"
@@ -216,5 +292,6 @@ checks-test-layout:
 	$(PYTHON) tests/check_floorplan_test.py
 
 .PHONY: checks checks-test $(CHECK_TARGETS) $(CHOICE_RUNS) checks-test-choice check-scan-tile check-scan-engine check-reset-rtl check-reset-synth \
-    check-netlists check-parasitics checks-test-scan checks-test-reset checks-test-liberty checks-test-flat \
+    check-gating-lockstep check-gating-activity $(LOCKSTEP_RUNS) checks-test-gating checks-test-gating-lockstep \
+    checks-test-gating-activity check-netlists check-parasitics checks-test-scan checks-test-reset checks-test-liberty checks-test-flat \
     checks-test-layout $(FLAT_RUNS) $(CLOCK_RUNS) $(LIBERTY_RUNS)

@@ -1,0 +1,1 @@
+s/\.en *(word_leaves)/.en      (1'b1)/
