@@ -265,13 +265,13 @@ checks-test-gating-activity:
 	    GATING_RTL="$(filter-out rtl/sae_clock_gate.sv,$(RESET_RTL)) $(CHECK_CASES)/gating/sae_clock_gate.sv" \
 	    > $(CHECK_CASES)/gating_test_high.txt 2>&1
 	grep -m1 'gating: activity FAIL at cycle .* gclk rose with en . and scan_en 0' $(CHECKS)/logs/gating_activity.log
-	@echo "test: activity check on a write bus gate that is always enabled"
-	sed -f tests/cases/gating_bus_free.sed rtl/sae_block_stage.sv > $(CHECK_CASES)/gating/sae_block_stage.sv
-	! cmp -s rtl/sae_block_stage.sv $(CHECK_CASES)/gating/sae_block_stage.sv
+	@echo "test: activity check on a tracker tail gate that is always enabled"
+	sed -f tests/cases/gating_tail_free.sed rtl/sae_tracker.sv > $(CHECK_CASES)/gating/sae_tracker.sv
+	! cmp -s rtl/sae_tracker.sv $(CHECK_CASES)/gating/sae_tracker.sv
 	! $(SUBMAKE) check-gating-activity ACTIVITY_LIST=$(CHECK_CASES)/gating/activity_free.f \
-	    GATING_RTL="$(filter-out rtl/sae_block_stage.sv,$(RESET_RTL)) $(CHECK_CASES)/gating/sae_block_stage.sv" \
-	    > $(CHECK_CASES)/gating_bus_free.txt 2>&1
-	grep -m1 'gating: activity FAIL gate .*u_bus_gate passed every one of' $(CHECKS)/logs/gating_activity.log
+	    GATING_RTL="$(filter-out rtl/sae_tracker.sv,$(RESET_RTL)) $(CHECK_CASES)/gating/sae_tracker.sv" \
+	    > $(CHECK_CASES)/gating_tail_free.txt 2>&1
+	grep -m1 'gating: activity FAIL gate .*u_tracker.u_tail_gate passed every one of' $(CHECKS)/logs/gating_activity.log
 
 checks-test-liberty:
 	@mkdir -p $(CHECK_CASES)

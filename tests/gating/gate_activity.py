@@ -13,8 +13,6 @@ KINDS = (
     ("register_file_word", r"\.u_regfile\.g_word\[\d+\]\.u_gate$", 128),
     ("group_bus_slot", r"\.u_dispatch\.g_half\[\d+\]\.g_slot\[\d+\]\.u_gate$", 8),
     ("input_skid_tail", r"\.u_dispatch\.u_tail_gate$", 1),
-    ("block_fifo_word", r"\.u_block_stage\.g_entry\[\d+\]\.u_gate$", 8),
-    ("write_bus", r"\.u_block_stage\.u_bus_gate$", 1),
     ("collection_slot", r"\.u_collect\.g_slot\[\d+\]\.u_gate$", 16),
     ("tracker_skid_tail", r"\.u_tracker\.u_tail_gate$", 1),
 )

@@ -1,1 +1,0 @@
-s/\.en *(word_leaves)/.en      (1'b1)/

@@ -1,0 +1,1 @@
+s/\.en *(tail_load)/.en      (1'b1)/
