@@ -5,7 +5,9 @@ The plan of Olathe-SAE was reviewed against its requirements before design work
 began, by working concrete cases through it. Each row below is a fault that a case
 showed, the fix that the specification now carries, and the test or run that
 covers it. The case numbers R1 to R9 come from the first review, S1 to S3 from a
-second review of the plan, and D1 onward from the design work itself.
+second review of the plan, D1 onward from the design work itself, and G1 onward
+from a review of the clock-gating and bus-steering plan of release 1.1, made
+from the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +216,114 @@ second review of the plan, and D1 onward from the design work itself.
      - Trial layouts on the engine-06 floorplan (global-route WNS -9.0 to
        +18.1 ps, ECO +13.7 to +36.2 ps, no later clock needed); clean rebuild
        engine-07 (sign-off setup +6.0 to +18.5 ps).
+   * - G1
+     - The group bus's valid bits sit in the gated bank. Slot 0 issues to
+       lane 3 (west), and in the next cycle slot 0 of the next beat goes to
+       lane 9 (east). The west gate stays closed, its valid bit stays high,
+       and tile 1 writes the same group a second time.
+     - high
+     - The valid bits of both copies are registered on the free clock, with
+       reset, from the issue itself. The payload's enable covers every cycle
+       in which the slot waits with its beat, so the issue cycle too.
+     - Bench on the gated RTL; lockstep check of every bench run against
+       release 1.0 (no difference at any port in any cycle).
+   * - G2
+     - The tile's FIFO gate enables start at the group bus's valid bits and
+       lane IDs. A lane ID launched from a gated spine bank comes one gate and
+       a subtree late, and the gate's clock in the tile comes early, which
+       takes up to about 120 ps of the far tiles' 350 ps input budget.
+     - high
+     - The lane IDs stay on the free clock, in one copy for both halves, so
+       every tile gate enable starts at free spine registers.
+     - Tile and engine sign-off setup at SS, and the flat timing check across
+       both levels.
+   * - G3
+     - The input skid buffer's head beat moves in most cycles and launches the
+       issue logic. Behind a gate it would launch late into the engine's
+       deepest path and save little.
+     - high
+     - The head beat stays on the free clock. Only the tail beat is gated.
+     - Gate activity check (tail passes 3.6% of workload cycles); engine
+       sign-off setup.
+   * - G4
+     - An enable that falls just after its gate's clock rises clips the gated
+       clock, and a bank loads in part. Enables from ports (``wgt_valid``,
+       ``res_ready``) and short local paths are most at risk at the fast
+       corner.
+     - medium
+     - Hold at every gate enable is repaired and checked at the fast corner
+       like any other hold path.
+     - Flow hold repair at FF; sign-off hold at FF in both modes.
+   * - G5
+     - A shift path from a free flop into a gated bank sees the gated bank's
+       later clock, a hold risk that functional timing never checks.
+     - medium
+     - The gated banks of the spine get a head buffer and a delay line of
+       their own, to the same mean arrival as the free registers. Shift paths
+       are timed and repaired with ``scan_en`` free in the flow and in shift
+       mode at sign-off.
+     - Shift simulation through every chain on the netlists; sign-off hold in
+       shift mode.
+   * - G6
+     - The activation chain has no reset and forwards words in reset, so an
+       enable fed from it could load a bank in reset, and a tail enable taken
+       from ``wgt_valid`` alone would overwrite a waiting beat.
+     - medium
+     - The block FIFO takes a word only out of reset and with ``CTRL``
+       enabled, and the tail enable is ``wgt_valid`` taken by the registered
+       ``wgt_ready``. The specification names every enable's source.
+     - Four-state reset check; lockstep check of the reset run (6,325 cycles).
+   * - G7
+     - The old and new RTL are not equal register for register, so
+       equivalence alone cannot show that the ports behave as before.
+     - medium
+     - Equivalence proves each gated netlist equal to the new RTL, and a
+       lockstep simulation compares the new RTL with release 1.0 at every port
+       in every cycle of every bench run.
+     - Sign-off equivalence; lockstep check.
+   * - G8
+     - Gated banks hung on the spine's register tree came about 80 ps behind
+       the free spine registers (the first engine trial of release 1.1: a
+       collection slot at 436 ps against 352 ps at its gate), and the port
+       budgets' reference register moved with them.
+     - medium
+     - A separate head and delay line for the gates, aimed at the tiles' mean
+       flop arrival like the spine registers' own. The block stage, whose
+       gated words spread over 280 um and still came 100 ps late, stays on
+       the free clock.
+     - Engine clock stage and the project's flat clock check (skew under
+       100 ps across both levels).
+   * - G9
+     - The plan did not say which flops of each bank stay outside the gate.
+       An issued-slot mask inside the head bank could not update on a partial
+       issue.
+     - low
+     - The specification's table lists the flops that stay on the free clock
+       for every gated bank.
+     - Gate activity check (gate count by kind against the table).
+   * - G10
+     - The west and east split relies on the tile numbering, which the plan
+       did not state.
+     - low
+     - The specification states the tiles of each column and half.
+     - Lockstep check (a copy that steers by lane bit 2 fails at cycle 57).
+   * - D13
+     - Derived from the gated netlist, 5% smaller, the tile's outline shrank
+       to 49.572 x 73.980 um. The engine's die and SRAMs moved with it, and
+       routing left violations at the SRAM edges.
+     - high
+     - The tile keeps release 1.0's core of 916 sites by 290 rows. The
+       outline derivation still runs and must fit the frozen core.
+     - Tile placement at 55.2% (58% target, 3 points); pin-order page and
+       engine outline unchanged.
+   * - D14
+     - Both group bus copies, placed freely, spread over the centre line, so
+       each half's bus crossed the other half's tiles. Global routing
+       overflowed over the south tile row at the centre (145%).
+     - medium
+     - Each copy's cells are placed in a band 3 um wide, 1 um from the
+       centre line on its own side. Bands 5 um wide crowded the dispatcher
+       beside them, and the router left 57 violations there after three
+       calls. Moving the cells to their own side without a band did not
+       clear the overflow (156%).
+     - Engine global route without overflow; routed without violations.

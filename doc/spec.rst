@@ -628,16 +628,6 @@ have no reset and hold only data that a valid bit outside the bank qualifies.
      - 1
      - ``wgt_valid`` taken while the head stays or the tail is full
      - valid bits, head beat, issued-slot mask
-   * - Block FIFO word
-     - 256
-     - 8
-     - a word is taken at the write pointer
-     - pointers, word counter
-   * - Register-file write bus
-     - 256
-     - 1
-     - a word leaves the FIFO
-     - ``rf_wr_valid``, word index, tag
    * - Collection slot
      - 135
      - 16
@@ -652,15 +642,19 @@ have no reset and hold only data that a valid bit outside the bank qualifies.
 The group bus's payload enable covers every cycle in which the slot waits with
 its beat, and so its issue cycle. Loading in a cycle without issue is harmless,
 because the slot's valid bit is registered on the free clock from the issue
-itself and a tile ignores a slot whose valid bit is low. The lane IDs also stay
-on the free clock, in one copy for both halves, because the tile's FIFO gate
-enables start at them. The head beat of the input skid buffer moves in most
-cycles and feeds the issue logic, so it stays free too.
+itself and a tile ignores a slot whose valid bit is low. Each copy's lane IDs
+also stay on the free clock, because the tile's FIFO gate enables start at them.
+The head beat of the input skid buffer moves in most cycles and feeds the issue
+logic, so it stays free too. The block stage stays on the free clock, although
+its FIFO words and the register-file write bus load in about 1% of cycles. The
+write bus fans out to every tile, and behind a gate it reached the far tiles 51
+ps late in the first engine layout. The FIFO words follow the write bus's bits,
+which spread over 280 um of the spine, and behind gates of their own they were
+reached about 100 ps after the other spine registers, more than the flat skew
+cap allows.
 
 Every enable is a function of registers that reset, or of ``wgt_valid`` taken
-by the registered ``wgt_ready``, which is low in reset. The block FIFO's enable
-comes from the centre chain register, which has no reset, but the block stage
-takes a word only out of reset and with ``CTRL`` enabled. Nothing is loaded into
+by the registered ``wgt_ready``, which is low in reset. Nothing is loaded into
 a gated bank before the first cycle out of reset, and no port reads a gated
 bank before its valid bit is set.
 
@@ -687,8 +681,10 @@ columns 0 to 3 and take the west copy, and tiles 4 to 7 and 12 to 15 stand in
 columns 4 to 7 and take the east copy, so the half is lane bit 3. The two
 copies take the place of the one bus, each over its own half, so the east-west
 tracks over the tile rows do not change, and no wire is added on M7 or across
-the reserved M7 tracks. The dispatcher's group register grows from 524 to 1,028
-flops, 1,000 of them gated. Copies for each tile column would cut the toggles
+the reserved M7 tracks. The dispatcher's group register grows from 524 to 1,048
+flops, 1,000 of them gated. Each copy's registers are placed in a band 3 um
+wide on its side of the spine's centre line, so that neither copy's wires
+cross the other half. Copies for each tile column would cut the toggles
 further, but the copies for the outer columns would cross the inner ones, up to
 four buses side by side over the inner columns, which the M6 band over the tile
 rows cannot hold.
