@@ -560,12 +560,14 @@ registers. The trunk is a binary tree of placed buffers along the spine's centre
 line, with one tap per tile column that drives both tiles of the column, and
 reaches the tile clock pins within 4 ps of each other at about 200 ps at SS. The
 tile's own tree adds about 170 ps. The spine's registers hang on a tree of their
-own behind a delay line that places them at the tiles' mean flop arrival. The
-SRAM clock pins are taken off the clock net while the tree is built and joined
-to the nearest register leaf afterwards, each through a buffer of its own. In the
+own behind a delay line that places them at the tiles' mean flop arrival, and
+the spine's clock gates on a second tree with a delay line of its own (see
+Clock gating). The SRAM clock pins are taken off the clock net while the tree
+is built and joined to the nearest leaf of the free register tree afterwards,
+each through a buffer of its own. In the
 ECO, a register that captures an input port within 15 ps of setup slack, and
 whose own paths keep 100 ps, takes its clock through one more buffer (four
-dispatcher registers in the signed-off layout). The insertion cap of 595 ps and the skew
+dispatcher registers in release 1.0's layout, none in release 1.1's). The insertion cap of 595 ps and the skew
 cap of 100 ps are measured flat across both levels by the project's own check.
 
 The power grid has rails on M1 and M2 along the rows, single-track M7 straps
@@ -660,11 +662,13 @@ bank before its valid bit is set.
 
 Each gate's clock pin is a sink of its level's tree and drives a tree of its own
 over its bank. The tile's tree builder balances the gated branches against the
-free ones, as it does for the register file's gates. At the engine level the
-gates hang on the spine's register tree, and their banks are reached about one
-gate delay and one buffer level later than the free spine registers. The
-spine's delay line aims at the mean over every spine flop, gated or not. The
-flat insertion and skew caps of 595 ps and 100 ps stand.
+free ones, as it does for the register file's gates (3,396 flops within
+15.1 ps at SS). At the engine level the gates hang on a head buffer of their
+own beside the spine's register head. A bank of 528 flops lies about 60 ps
+deeper below its gate than one of 125, so each gate of a shallower bank takes
+delay buffers ahead of its clock pin until its bank is level with the deepest.
+The gate head and the register head then each take a delay line to the tiles'
+mean flop arrival. The flat insertion and skew caps of 595 ps and 100 ps stand.
 
 An enable reaches its gate one gate delay and a subtree before the bank's own
 clock, so an enable path has that much less time than a data path into the

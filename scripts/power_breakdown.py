@@ -69,7 +69,7 @@ def engine_reg_unit(name):
         return "chain"
     if name.startswith("u_block_stage."):
         return "block stage"
-    if name.startswith("u_dispatch.grp_"):
+    if name.startswith("u_dispatch.grp_") or name.startswith("u_dispatch.g_half["):
         return "group bus register"
     if name.startswith("u_dispatch."):
         return "dispatcher"
@@ -114,7 +114,7 @@ def tile_reg_unit(name):
     if not m:
         return None
     reg = m.group(1)
-    if reg.startswith("fifo_") or reg in ("wr_pointer", "rd_pointer"):
+    if reg.startswith("fifo_") or reg in ("g_entry", "wr_pointer", "rd_pointer"):
         return "lane FIFOs"
     if reg == "accumulator":
         return "accumulators"
