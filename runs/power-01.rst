@@ -5,9 +5,11 @@ This run measures release 1.0 (commit ``649b2da``) in the layouts of its clean
 rebuild (tile-04 and engine-07, built from commit ``b21a09f``, whose RTL is
 that of ``649b2da``). The layouts were read as they stand. The command was
 ``make power BUILD=<clean rebuild's build folder> POWER_RTL_REV=649b2da``,
-which wrote every output under ``$(BUILD)/power`` and took 355 s.
-``POWER_RTL_REV`` takes the RTL and bench for the bank shares from that
-commit. The gate-level activity and the power do not depend on it.
+which wrote every output under ``$(BUILD)/power`` and took 355 s, bank shares
+included. ``POWER_RTL_REV`` takes the RTL and bench for the bank shares from
+that commit. The gate-level activity and the power do not depend on it. The
+bank shares now have a target of their own, ``make power-banks``, which
+measures this commit's RTL by default.
 
 Method
 ------

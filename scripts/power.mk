@@ -14,11 +14,10 @@ POWER_ENGINE_SPEF ?= $(BUILD)/checks/sae_engine/parasitics.spef
 POWER_TILE_NETLIST ?= $(BUILD)/checks/sae_tile/netlist.v
 POWER_TILE_SPEF ?= $(BUILD)/checks/sae_tile/parasitics.spef
 POWER_CELL_MODELS ?= $(BUILD)/checks/cells.v
-# The bank shares come from the RTL. Empty: the work tree's RTL and bench. A
-# revision (POWER_RTL_REV=649b2da): its RTL, bench and file list, taken from
-# git into $(POWER_DIR)/rtl, so that the shares belong to the layouts measured
-# whatever the work tree holds.
-POWER_RTL_REV ?=
+# The bank shares of release 1.0, which gave the reasons for the clock gates.
+# Its RTL, bench and file list are taken from git into $(POWER_DIR)/rtl. The
+# gated banks' shares of later RTL come from the gating activity check.
+POWER_RTL_REV ?= 649b2da
 POWER_SRC = $(if $(POWER_RTL_REV),$(POWER_DIR)/rtl,.)
 
 POWER_INPUTS = $(POWER_ENGINE_NETLIST) $(POWER_ENGINE_SPEF) $(POWER_TILE_NETLIST) $(POWER_TILE_SPEF) $(POWER_CELL_MODELS)
@@ -29,8 +28,7 @@ power:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory power-activity && \
 	$(MAKE) --no-print-directory power-report && \
-	$(MAKE) --no-print-directory power-banks && \
-	cat $(POWER_DIR)/power_summary.txt $(POWER_DIR)/banks_summary.txt > $(POWER_DIR)/summary.txt && \
+	cp $(POWER_DIR)/power_summary.txt $(POWER_DIR)/summary.txt && \
 	echo "power: PASS in $$(( $$(date +%s) - start )) s, summary in $(POWER_DIR)/summary.txt"
 
 power-inputs:

@@ -58,6 +58,11 @@ module sae_power_monitor_top;
     return 1'b0;
   endfunction
 
+  // Refuse a design whose group bus is not release 1.0's single copy
+  initial begin
+    if ($bits(tb.dut.grp_valid) != 4) $fatal(1, "power monitor: the group bus is not release 1.0's, name a revision");
+  end
+
   // Count every cycle out of reset
   always @(posedge tb.clk) if (tb.rst_n === 1'b1) begin
     cycles += 1;
