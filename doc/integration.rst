@@ -41,6 +41,13 @@ missing or empty.
      - The pin order page, written from the final layout after its pins were
        checked against the abstract.
 
+Release 1.1 keeps release 1.0's outline, abstract pins and pin order page. Its
+netlists, parasitics, timing models, constraints and GDS are new, because the
+engine and the tile now gate their quiet register banks. The engine burns
+109.8 mW on the sustained workload at SS by sign-off's estimate, against
+136.7 mW in release 1.0, so a row of 64 engines draws about 7.0 W in place of
+8.7 W.
+
 The SDC files name the engine's own register that serves as the reference of its
 port budgets, so you can use them only with the engine's netlist, not with its
 Liberty models.
@@ -113,7 +120,7 @@ Two engines that abut pass a chain word from one's east register to the next
 one's west register, so this path is the only timing arc between engines.
 ``make checks`` places two engines from the abstract, checks that all 259 chain
 pins meet across the shared edge, and times the chain from the models with both
-``clk`` pins on one chip clock. On the clean build (engine-07) it reads:
+``clk`` pins on one chip clock. On the clean build of release 1.1 (engine-08) it reads:
 
 .. list-table::
    :header-rows: 1
@@ -125,31 +132,31 @@ pins meet across the shared edge, and times the chain from the models with both
      - East clock may be earlier by
      - East clock may be later by
    * - SS
-     - +235.4 ps
-     - +351.9 ps
-     - 235.4 ps
-     - 351.9 ps
+     - +256.5 ps
+     - +350.8 ps
+     - 256.5 ps
+     - 350.8 ps
    * - TT
-     - +445.4 ps
-     - +252.5 ps
-     - 445.4 ps
-     - 252.5 ps
+     - +460.0 ps
+     - +251.2 ps
+     - 460.0 ps
+     - 251.2 ps
    * - FF
-     - +563.0 ps
-     - +192.6 ps
-     - 563.0 ps
-     - 192.6 ps
+     - +570.4 ps
+     - +194.2 ps
+     - 570.4 ps
+     - 194.2 ps
 
 In shift, setup has 9 ns more. Over all corners, a neighbour's clock may arrive
-up to 235.4 ps earlier (setup at SS) or 192.6 ps later (hold at FF) than its west
+up to 256.5 ps earlier (setup at SS) or 194.2 ps later (hold at FF) than its west
 neighbour's. Keep the skew of your clock distribution between neighbours well
 inside that window.
 
 The same two-engine path, timed flat from both engines' extracted netlists with
 all 32 tiles annotated, gives a worst setup slack 3.1 ps better than the models
-at SS (+238.5 ps) and 2.5 ps better at FF, and a worst hold slack 0.4 ps better
-at SS and 1.4 ps better at FF. Per bit, the models lie between 6.4 ps below and
-1.2 ps above flat timing. The project's Liberty check holds every boundary arc
+at SS (+259.6 ps) and 2.2 ps better at FF, and a worst hold slack 2.1 ps better
+at SS and 1.8 ps better at FF. Per bit, the models lie between 5.8 ps below and
+0.7 ps above flat timing. The project's Liberty check holds every boundary arc
 of the engine's models to flat timing within 5 ps or 3%. The worst arcs are the
 setup arcs of the weight stream at a 40 ps input slew, where the models read
 4.0 ps optimistic at every corner, because the wire behind the pin slows with
@@ -159,7 +166,7 @@ Clock, reset and power-up
 -------------------------
 
 The clock enters at ``clk`` on the centre of the south edge and reaches the
-engine's registers about 300 ps later at TT (407 ps at SS). The models hold that insertion
+engine's registers about 290 ps later at TT (387 ps at SS). The models hold that insertion
 and take the slew at ``clk`` as an input of their tables, so your timer adds only
 your own tree up to the pin.
 
@@ -175,9 +182,10 @@ block and the first weight beat. Address it to the engine's ID or broadcast it.
 Scan
 ----
 
-The engine has 56 scan chains of at most 1,132 flops: chains 3t to 3t+2 run
+The engine has 56 scan chains of at most 1,179 flops: chains 3t to 3t+2 run
 through tile t, and chains 48 to 55 through the spine. ``scan_en`` high selects
-shift and lets every clock gate pass the clock. Shift at 100 MHz. The scan flop of
+shift and lets every clock gate pass the clock, so the chains run through the
+gated banks as through any other. Shift at 100 MHz. The scan flop of
 the kit has only an inverted output, so each chain inverts the data once per
 flop. ``make checks`` shifts a pattern through every chain of the final netlist.
 

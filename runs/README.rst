@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. Setup slack is at SS with
 5% derates and 30 ps of uncertainty, hold at FF. Placement figures use ideal
 clocks. Area is the standard-cell area of the level, macros excluded. tile-02,
-tile-04 and engine-07 were made in clean build folders; the runs between them
+tile-04, engine-07, tile-05 and engine-08 were made in clean build folders; the runs between them
 took over the stages whose input keys had not changed from the build before
 them, as each record says. Setup and hold of the routed runs are sign-off's.
 
@@ -132,4 +132,54 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - 0
      - 0
      - 9,878 um2, 77,195 cells
+   * - engine-08 trial, one spine tree
+     - clock tree
+     - -34.5
+     - -204.0
+     - not timed
+     - not routed
+     - not routed
+     - gated banks 80 ps behind the free registers
+   * - engine-08 trial, block stage gated
+     - global route
+     - -51.2
+     - -157.4
+     - not timed
+     - 0
+     - not routed
+     - write bus to the far tiles from a gated bank
+   * - engine-08 trial, bands 5 um
+     - routing
+     - +6.8 (global route)
+     - 0
+     - not timed
+     - 0
+     - 57 after three calls
+     - dispatcher crowded beside the bands
+   * - engine-08 trial, bands 3 um
+     - routing and ECO
+     - +13.8 (flow)
+     - 0
+     - not timed
+     - 0
+     - 0
+     - flat skew 105.5 ps at SS
+   * - tile-05
+     - routing and ECO
+     - +57.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2,285 um2, 13,258 cells
+   * - engine-08
+     - routing and ECO
+     - +28.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,154 um2, 80,213 cells
 
+power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
+on the workload (``make power``), each on the layouts of its clean rebuild.
