@@ -288,11 +288,13 @@ from the specification alone.
        budgets' reference register moved with them.
      - medium
      - A separate head and delay line for the gates, aimed at the tiles' mean
-       flop arrival like the spine registers' own. The block stage, whose
+       flop arrival like the spine registers' own, and delay buffers at the
+       gates of the shallower banks up to the deepest. The block stage, whose
        gated words spread over 280 um and still came 100 ps late, stays on
        the free clock.
-     - Engine clock stage and the project's flat clock check (skew under
-       100 ps across both levels).
+     - Engine clock stage and the project's flat clock check on engine-08
+       (44.2 ps of skew at SS across both levels, 105.5 ps before the gates
+       were levelled).
    * - G9
      - The plan did not say which flops of each bank stay outside the gate.
        An issued-slot mask inside the head bank could not update on a partial
