@@ -125,3 +125,11 @@ models and the two constraint files changed with the layout, and the GDS with
 it. The Liberty models' arcs moved by a few picoseconds (the weight stream's
 setup at 40 ps slew reads -114.6 ps at SS in the model against -110.7 ps
 flat, off by the same 4.0 ps as in release 1.0).
+
+Release
+-------
+
+On the same build, ``signoff run signoff/sae_engine.toml -D build=build -j 8
+--release`` from commit ``1869ae0`` (the checkout of ``620af99`` with the record
+above) ended ``SIGNOFF PASS sae_engine: 30 passed`` in 33 minutes
+(``reports/sae_engine_release_1.1.txt``). It is release 1.1.

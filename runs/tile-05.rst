@@ -51,3 +51,7 @@ each other at SS. The clock gate's enable path is the tile's new near-critical
 input path, because the gate's clock pin lies about 100 ps ahead of the
 flops that it drives; the tile's view reads the group bus's valid bits with a
 setup of 272 ps at the smallest slew, against 241 ps in release 1.0.
+
+The release run on the same build (``signoff run signoff/sae_tile.toml -D
+build=build -j 8 --release``, from commit ``1869ae0``) ended ``SIGNOFF PASS
+sae_tile: 28 passed`` in 8 minutes (``reports/sae_tile_release_1.1.txt``).

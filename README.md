@@ -12,80 +12,99 @@ chain.
 
 ![Routed engine](doc/images/sae_engine_routed.png)
 
-The picture shows the routed engine of engine-07 (435.5 x 290.5 um), drawn by
+The picture shows the routed engine of engine-08, release 1.1 (435.5 x 290.5 um), drawn by
 `make BLOCK=sae_engine engine-routed-picture` with metals M4 (orange), M5
 (green), M6 (magenta) and M7 (blue): the sixteen tiles as outlines with the M6
 buses that enter them, the weight stream and result port crossing the tile rows
 on M7 to the dispatcher at the centre of the spine, and the four SRAMs. The
-picture of the placed engine is `doc/images/sae_engine_placed.png`.
+picture of release 1.0's placed engine is `doc/images/sae_engine_placed.png`.
 
 ## Status
 
-Release 1.0 is commit `649b2da`, and both levels are signed off from one
-clean rebuild. `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-`b21a09f`, with `build/` linked to an empty folder, built both levels from RTL,
-gave SIGNOFF PASS for the tile (tile-04) and the engine (engine-07), built the
-hand-off folder and passed every project check. Its sign-off runs inherited the
-flow's free `scan_en` from make, so on that build the figures were recorded
-again by whole runs started outside make (commit `d03ebb6`, which fixes the
-Makefile), and `signoff run --release` then passed at both levels
-(`SIGNOFF PASS sae_tile: 28 passed`, `SIGNOFF PASS sae_engine: 30 passed`; later commits change only documents and report excerpts). `signoff/pending` is empty, and `make checks` from commit
-`37f0a45`, which adds the two-engine and lane-choice checks and changes no flow
-file, passes on that build.
+Release 1.1 recovers power and keeps every target of release 1.0. It gates the
+tile's FIFO entries and result registers and the engine's collection slots and
+skid tails, and splits the group bus into a west and an east copy, each loaded
+only for the slots of its half (the specification's Clock gating section, and
+`runs/power-01` for the reason). Behaviour at the ports is unchanged: every
+bench run drives release 1.0's RTL beside the new engine and compares every
+port in every cycle.
 
-The RTL is frozen at commit `14149ba`. A later RTL change needs a reason from
-a report, a review or a failing test. CI holds both levels to 90% of lines and
-branches, and both are at 100%.
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `620af99`,
+with `build/` linked to an empty folder, built both levels from RTL in 50
+minutes, gave `SIGNOFF PASS sae_tile: 27 passed` (tile-05) and
+`SIGNOFF PASS sae_engine: 29 passed` (engine-08), built the hand-off folder
+and passed every project check. Its record is commit `1869ae0`, and the
+release runs on that build passed (below the table).
 
-Figures come from the clean rebuild (build of commit `b21a09f`), its sign-off
-runs and the project's checks on it. Runs are recorded in `runs/`.
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Workload power at SS, sign-off's `power_mw` (goal at most 116 mW) | 136.7 mW | 109.8 mW (-19.7%) |
+| Workload power at SS, the project's breakdown (no SRAM adder) | 130.6 mW | 103.0 mW (-21.2%) |
+| Tile power on the tile's own workload | 4.17 mW | 3.07 mW |
+
+Release 1.0 stays buildable: check out commit `649b2da` (its documents end at
+`23bc7f2`) and run `make signoff` there.
+
+Figures come from the clean rebuild of commit `620af99`, its sign-off runs and
+the project's checks on it (`runs/engine-08`, `runs/tile-05`, `runs/power-02`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload | at least 28 nonzeros per cycle | 29.41 | bench `test=workload` |
-| Job-switch gap at the result port | stated in the specification | 7 cycles | bench `test=timing` |
+| Sustained workload | at least 28 nonzeros per cycle | 29.41 (release 1.0: 29.41) | bench `test=workload` |
+| Job-switch gap, window release margin, workload cycles | as release 1.0 | 7, 15 and 3,552 cycles, as in release 1.0 | bench, `runs/power-02` |
+| Behaviour at the ports against release 1.0 | no difference | none in any cycle of the 12 bench runs | `make checks` (gating) |
 | Chain pass-through latency | 3 cycles | 3, checked on every word | every bench run |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks in `make signoff`, 27 in the record run, 28 in the release run | `runs/tile-04` |
-| Tile setup at SS, hold at FF | 0 ps | +49.6 ps, +5.7 ps | `runs/tile-04` |
-| Tile static IR drop | 1.5% | 0.50% | `runs/tile-04` |
-| Tile utilization at placement | 58% within 3 points | 58.2% (61.2% routed) | `runs/tile-04`, `make checks` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks in `make signoff`, 29 in the record run, 30 in the release run | `runs/engine-07` |
-| Engine setup at SS, hold at FF (sign-off) | 0 ps | +18.5 ps, +7.5 ps; met in both modes at SS, TT and FF | `runs/engine-07` |
-| Engine static IR drop | 1.5% | 1.15% (VDD), 1.00% (VSS), an estimate: the SRAMs are the kit's placeholder register files, drawn as black boxes, whose power is their Liberty's plus the 2 mW that the limits add | `runs/engine-07` |
-| Engine clock slew at TT (sign-off) | 60 ps | 32.1 ps; latency 407 ps at SS (303 ps at TT), skew 44.1 ps at SS | `runs/engine-07` |
-| Engine power on the workload at SS | not bounded | 136.7 mW, an estimate for the same reason | `runs/engine-07` |
-| Engine DRC coverage | no judged marker | no judged marker in five draws of 264 of the 1,320 windows (the whole run's and seeds 2 to 5) | `runs/engine-07` |
-| Flat setup and hold across both levels | 0 ps | SS +2.1 ps setup, +22.3 ps hold; FF +7.0 ps hold | `make checks` |
-| Flat clock insertion and skew at SS | 595 ps, 100 ps | 471.4 ps, 64.3 ps | `make checks` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/tile-05` |
+| Tile setup at SS, hold at FF | 0 ps | +57.1 ps, +6.1 ps | `runs/tile-05` |
+| Tile static IR drop | 1.5% | 0.43% | `runs/tile-05` |
+| Tile utilization at placement | 58% within 3 points | 55.2% (60.1% routed) | `runs/tile-05`, `make checks` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/engine-08` |
+| Engine setup at SS, hold at FF (sign-off) | 0 ps | +28.9 ps, +9.3 ps; met in both modes at SS, TT and FF | `runs/engine-08` |
+| Engine static IR drop | 1.5% | 1.02% (VDD), an estimate: the SRAMs are the kit's placeholder register files, whose power is their Liberty's plus the 2 mW that the limits add | `runs/engine-08` |
+| Engine clock (sign-off) | 60 ps slew at TT | 28.2 ps; latency 387 ps at SS, skew 40.1 ps | `runs/engine-08` |
+| Engine DRC | no judged marker | none in the 264 windows drawn | `runs/engine-08` |
+| Flat setup and hold across both levels | 0 ps | SS +21.3 ps setup, +24.2 ps hold; FF +7.0 ps hold | `make checks` |
+| Flat clock insertion and skew at SS | 595 ps, 100 ps | 437.8 ps, 44.2 ps | `make checks` |
 | Liberty against extracted timing, tile | 5 ps or 3% | within 0.3 ps at SS, TT and FF | `make checks` |
 | Liberty against extracted timing, engine (flat, both modes) | 5 ps or 3% | worst 4.0 ps at SS, TT and FF (weight-stream setup at 40 ps slew) | `make checks` |
-| Two engines abutted, timed from the models | 0 ps | setup +235.4 ps at SS, hold +192.6 ps at FF; within 6.4 ps of flat timing | `make checks` |
-| SLVT share | at most 28% | 4.3% of all cells | `make checks` |
-| Scan chains | at most 2,000 flops | 56 chains, longest 1,132, shifted end to end | `make checks` |
-| Engine outline | 3:2, width a multiple of 1.728 um, at most 126,600 um2 | 435.456 x 290.520 um (1.499), 126,509 um2 | `runs/engine-07`, `make checks` |
+| Two engines abutted, timed from the models | 0 ps | setup +256.5 ps at SS, hold +194.2 ps at FF; within 5.8 ps of flat timing | `make checks` |
+| SLVT share | at most 28% | 2.3% of all cells | `make checks` |
+| Scan chains | at most 2,000 flops | 56 chains, longest 1,179, shifted end to end through the gated banks | `make checks` |
+| Engine outline and pins | as release 1.0 | 435.456 x 290.520 um, pin-order page unchanged | `runs/engine-08`, `make checks` |
 | Channels between tiles | at most 12 um | 4.1 um | `make checks` |
 | M7 reservation, east and west pin match | one M7 track in three free, equal pins | no shape on a reserved track, 259 pairs match | `make checks` |
-| Mutants caught, all and control | 85% and 70% | engine 100% and 100%, tile 100% and 100% | record runs of engine-07 and tile-04, CI |
+| Mutants caught, all and control | 85% and 70% | engine 100% and 100%, tile 100% and 100% | record runs of engine-08 and tile-05, CI |
+
+Release 1.1 is commit `1869ae0`. On the clean rebuild's build, `signoff run
+--release` from that commit gave `SIGNOFF PASS sae_tile: 28 passed` (8
+minutes) and `SIGNOFF PASS sae_engine: 30 passed` (33 minutes), with nothing
+open; later commits change only documents, report excerpts and the power
+scripts (`runs/reports/sae_*_release_1.1.txt`). `signoff/pending` is empty.
 
 Open items and known weaknesses:
 
-- The flat setup slack across both levels is thin (+2.1 ps at SS, on the
-  chain outputs). The flat check counts the port budgets from the mean
-  arrival over every flop, the tiles' included, which lies earlier than the
-  engine-level mean that sign-off uses.
+- The tile's utilization at placement is 55.2%, 0.2 points inside the target's
+  tolerance. The outline is frozen at release 1.0's, and the gated tile's cells
+  take 5% less area.
+- The block stage stays on the free clock. Gated, its write bus reached the far
+  tiles 51 ps late and its FIFO words were clocked 100 ps after the other spine
+  registers. Gating it with a compact placement of the FIFO would save about
+  1.7 mW and was not tried.
+- The group bus payload loads in every cycle in which its slot waits, so its
+  gates pass in 47% of workload cycles. Each half's copy still reaches all
+  eight of its tiles; copies for each tile column would not fit over the tiles.
 - The engine's models read the weight stream's setup 4.0 ps optimistic at a
   40 ps input slew, inside the 5 ps bar but close to it.
-- The flow's own extraction reads less wire capacitance than sign-off's on
-  some nets (up to 4.1 ps of setup on the near-critical input paths). The ECO
-  repairs setup to 15 ps to cover it.
-- The `wgt_valid` enable reaches the 512 capture registers of the dispatcher's
-  tail word through hold buffers, and the ECO gives three of them one buffer of
-  later clock.
 - The SRAMs are the kit's typical-only placeholders, so paths through them,
   power and drop are estimates.
-- The lane-choice monitor runs only in `make checks`, since sign-off's bench
-  takes no bind. Sign-off's mutant check still catches lane-choice mutants
-  through timing alone.
+- The lane-choice monitor and the gating checks run only in `make checks`,
+  since sign-off's bench takes no bind. Sign-off's mutant check catches
+  lane-choice mutants through timing alone, and a mutant that keeps a gate
+  always open changes no port, so the bench cannot see it; the gating
+  activity check fails such a gate on the workload.
+- The gating checks run on RTL. Gate enables are timed by sign-off and the
+  flat check, and chains through gated banks are shifted on the netlists, but
+  no gate-level simulation of the workload checks the gated banks' contents.
 
 ## Using the project
 
@@ -99,7 +118,8 @@ floorplan targets. On a clean clone of commit `599a440`, with an empty
 `make signoff` rebuilds every level from RTL to GDS, runs the sign-off command
 on each, builds the hand-off folder and then runs `make checks`, the project's
 own checks of what the command does not measure. It runs outside CI and took
-1 hour 54 minutes on a clean clone, most of it in the engine's sign-off run. Give it
+50 minutes on a clean clone of release 1.1, most of it in the engine's sign-off
+run. Give it
 `SIGNOFF_FLAGS=--record` to record the figures in `runs/signoff.csv`; run
 `signoff run ... --release` on its build afterwards, since a release run may
 not record.
@@ -117,8 +137,9 @@ a fresh clone.
 | `make BLOCK=sae_engine gds views VIEW_STAGE=eco` | the engine from RTL to GDS and its views, over the tile's views |
 | `make handoff` | the hand-off folder, `build/handoff`, from the routed layouts |
 | `make pin-order` | `doc/pin_order.rst` from the engine's final layout |
-| `make checks` | scan shift, reset, lane choice, flat timing, clock, Liberty, two-engine and layout checks |
-| `make checks-test handoff-test` | each project check on an input that it must refuse |
+| `make checks` | scan shift, reset, lane choice, gating (lockstep with release 1.0, gate activity), flat timing, clock, Liberty, two-engine and layout checks |
+| `make power` | the power breakdown of the finished layouts on the workload, in `build/power` |
+| `make checks-test handoff-test power-test` | each project check on an input that it must refuse |
 | `make BLOCK=sae_engine engine-picture engine-routed-picture` | the pictures of the placed and the routed engine |
 | `make model` | the Murphi model runs (outside CI) |
 | `make ci` | the CI steps |
