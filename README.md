@@ -78,8 +78,10 @@ the project's checks on it (`runs/engine-08`, `runs/tile-05`, `runs/power-02`).
 Release 1.1 is commit `1869ae0`. On the clean rebuild's build, `signoff run
 --release` from that commit gave `SIGNOFF PASS sae_tile: 28 passed` (8
 minutes) and `SIGNOFF PASS sae_engine: 30 passed` (33 minutes), with nothing
-open; later commits change only documents, report excerpts and the power
-scripts (`runs/reports/sae_*_release_1.1.txt`). `signoff/pending` is empty.
+open; later commits change only documents, report excerpts, the power
+scripts and the CI floorplan check, which now holds the placed tile within 3
+points of 58% as the specification and `make checks` do, where it held 2
+(`runs/reports/sae_*_release_1.1.txt`). `signoff/pending` is empty.
 
 Open items and known weaknesses:
 
@@ -112,8 +114,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's function checks with mutants at both levels, takes the tile through
 placement with its own checks and an equivalence proof, runs the early
 constraint checks of both levels, and places the engine and holds it to the
-floorplan targets. On a clean clone of commit `599a440`, with an empty
-`HOME`, it took 8 minutes 24 seconds on 15 cores, beside a sign-off run.
+floorplan targets. On a clean clone of commit `0f9434c`, with an empty
+`HOME`, it took 7 minutes 18 seconds on 15 cores.
 
 `make signoff` rebuilds every level from RTL to GDS, runs the sign-off command
 on each, builds the hand-off folder and then runs `make checks`, the project's
