@@ -139,3 +139,21 @@ define run_power_session
 	@grep -E '^power:' $(POWER_DIR)/logs/$(2).log
 	@grep -q '^power: DONE$$' $(POWER_DIR)/logs/$(2).log || { echo "power: FAIL session $(2) did not finish"; exit 1; }
 endef
+
+# One layout script on another results folder: $(1) script, $(2) log name,
+# $(3) folder, $(4) environment
+define run_layout_at
+	@mkdir -p $(3)/logs
+	@echo "layout: $(1) in $(3)"
+	RESULTS_DIR=$(abspath $(3)) $(4) $(LAYPNR) -exit $(1) 2>&1 | tee $(3)/logs/$(2).log
+endef
+
+# Views of the layout in folder $(1) from its stage $(2), one corner a session
+define run_views_at
+	@mkdir -p $(1)/logs $(1)/views
+	for corner in SS TT FF; do \
+	    echo "views: $$corner of $(1)"; \
+	    RESULTS_DIR=$(abspath $(1)) VIEW_STAGE=$(2) CORNER=$$corner SDC_NO_DRIVERS=1 \
+	        $(LAYPNR) -exit flow/$(BLOCK)/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+endef
