@@ -33,6 +33,7 @@ include flow/sae_engine/engine.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/power.mk
+include eco/eco.mk
 
 .PHONY: model synth floorplan pdn place cts route eco views final gds check-floorplan ci-flow equivalence clean-block FORCE
 

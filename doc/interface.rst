@@ -236,6 +236,14 @@ Registers
      - none
      - Writing with bit 0 set clears ``err`` in the cycle after the word reaches
        the centre stage. A new error in that cycle wins.
+   * - 0x02
+     - ``ERR_MASK``
+     - 0
+     - Bits 5:0 (word bits 21:16) mask the events of `Errors`_: bit i masks the
+       i-th event of the table, in the table's order. A masked event still takes
+       its action but does not raise ``err``. The new mask decides from the cycle
+       in which the word reaches the centre stage, the cycle in which an
+       ``ERR_CLEAR`` write acts. Added in release 1.2.
 
 Writes to other addresses are ignored. Registers cannot be read back.
 
@@ -278,7 +286,7 @@ power-up of an array of 64 engines, hold every ``rst_n`` low for at least 200 cy
 with ``act_in_valid`` low at the west end, so that unknown chain contents leave
 the east end before any engine starts capturing.
 
-After reset ``CTRL`` is 0, ``err`` is low, no block is staged or loaded, and the next
+After reset ``CTRL`` and ``ERR_MASK`` are 0, ``err`` is low, no block is staged or loaded, and the next
 block word with ``act_in_first`` high is captured as block 0.
 
 Errors
@@ -288,6 +296,21 @@ Errors
 ``ERR_CLEAR`` or reset. A weight event counts from the cycle in which the beat is
 accepted or its offending slot is first in line, a chain event from the cycle in
 which the word enters.
+
+``ERR_MASK`` bit i keeps the i-th event of the table (bit 0 the first) off
+``err``. The engine takes the event's action whatever the mask, and a masked
+event leaves ``err`` as it was: a mask never lowers ``err``, and clearing a mask
+bit never raises it for an event that was masked. With ``ERR_MASK`` at 0, its
+value after reset, the engine behaves as release 1.1 did.
+
+Each event reaches the error register a fixed number of cycles after it
+happens, and the mask in force in that cycle decides. A chain event reaches it
+in the cycle in which the offending word is at the centre stage, so a mask
+written by the configuration word just before the block word covers it, and
+one written just after does not. A weight event reaches it one cycle after its
+beat is accepted or its slot is first in line (two groups of one row, 32 open
+lanes, a third window), and a finished row at a full place in the cycle in
+which the row reaches the tracker.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +372,19 @@ resource, with its outcome.
      - Cannot happen. The chain carries one word a cycle.
    * - ``ERR_CLEAR`` and a new error in one cycle.
      - The error wins and ``err`` stays high.
+   * - An ``ERR_MASK`` write and an event that reach the error register in one
+       cycle.
+     - The new mask decides: the event raises ``err`` only if the new mask leaves
+       its bit clear. The engine takes the event's action either way.
+   * - An ``ERR_MASK`` write and an ``ERR_CLEAR`` write.
+     - Cannot meet in one cycle, since the chain carries one word a cycle. Each
+       acts in the cycle in which it reaches the centre stage.
+   * - An event masked while ``err`` is already high.
+     - ``err`` stays high until ``ERR_CLEAR`` or reset. The mask only keeps later
+       events of its class from raising it again.
+   * - A mask bit cleared after a masked event.
+     - ``err`` stays as it is. The masked event is not remembered, and only a later
+       event of that class raises ``err``.
+   * - Reset with a mask set.
+     - Reset clears ``ERR_MASK`` with the rest of the engine, so every event
+       raises ``err`` again after reset until the mask is written anew.

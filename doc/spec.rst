@@ -44,7 +44,7 @@ Units
    * - ``sae_chain``
      - engine
      - Chain registers at the west edge, centre and east edge. Configuration
-       decode, ``CTRL`` and ``err`` clear at the centre.
+       decode, ``CTRL``, ``ERR_MASK`` and ``err`` clear at the centre.
    * - ``sae_block_stage``
      - engine
      - Block word capture, eight-word FIFO, unload onto the register-file write bus.
@@ -704,3 +704,89 @@ Scan
 Every flop is a scan flop. Each tile has three chains of at most 2,000 flops, each
 brought out as an engine chain, and the spine has eight. Shift runs at 100 MHz,
 and the clock gates pass the clock while ``scan_en`` is high.
+
+Error mask ECO
+--------------
+
+Release 1.2 adds ``ERR_MASK`` (see the interface page) to release 1.1's routed
+engine as a functional ECO, so that the layouts already handed to integration
+change as little as the function allows. The tile does not change, and the
+engine's ports, pins, pin order, outline, placement and clock tree stay as in
+release 1.1, apart from the cells listed below.
+
+The activation chain's centre stage decodes the write as it decodes
+``ERR_CLEAR``, and six flops (``u_chain.err_mask_reg[5:0]``) hold the mask.
+They reset with the spine and load on a write. The mask in force in a cycle is
+the written value while a write is at the centre stage and the register
+otherwise, and the error register takes an event only where its mask bit is
+clear. The err register keeps its place, its clock and its output path, so the
+``err`` output budget is unchanged. Only its input cone changes.
+
+The ECO is a stage of its own on release 1.1's final database, which it reads
+and never writes. It runs these steps:
+
+#. Synthesize the patched RTL with release 1.1's synthesis script.
+#. Find the registers whose input cones change: the err register and the six
+   new flops. Register names match between the two netlists, gate and net names
+   do not.
+#. Copy each cone from the new netlist into the database, gate by gate from the
+   register back. A cone net whose function over the registers and ports equals
+   that of a net in the layout (2,048 random patterns on both netlists) takes
+   that net, or its inverse through a new inverter, instead of more gates. A
+   layout net qualifies only if it drives at most eight loads through its
+   buffers, because the reset tree slowed down by 80 ps when the new logic
+   loaded its first stage in a trial.
+#. Remove the gates of the err register's old cone that nothing else reads.
+#. Lock every standing cell, lift the fill, place each new cell at the mean of
+   the cells that it connects to, and legalize the new cells alone.
+#. Join each new flop to the nearest leaf of the spine's free register tree and
+   stitch the flops into the nearest spine chain, behind a buffer of their own.
+#. Size and buffer the new logic, with every standing cell and net held.
+#. Put back the fill that no new cell covers, fill the rest, route the changed
+   nets incrementally and in detail, then write the database, netlist, GDS and
+   views.
+
+The equivalence check of sign-off proves the result against the patched RTL's
+netlist. The plan's figures come from a trial of the stage on the clean
+rebuild of release 1.1 and are the ECO's goals in its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Item
+     - Plan
+   * - New registers
+     - ``u_chain.err_mask_reg[5:0]``, scan flops (``SDFHx1``) on ``clk``
+   * - Clock
+     - The leaf ``clknet_leaf_145_clk_spine_head`` of the free register tree,
+       which grows from 19 to 25 sinks. The leaf's delay grows by a few ps, well
+       inside the 100 ps skew cap (44.2 ps flat in release 1.1).
+   * - Place of the new cells
+     - Free sites of the spine near the chain's centre stage and the err
+       register, about x = 160 to 245 um and y = 120 to 145 um
+   * - Scan
+     - Chain 50, after ``u_block_stage.fifo[5][16]`` (the nearest register on
+       the free tree with one scan successor), through one buffer. The chain
+       grows from 1,179 to 1,185 flops, under the cap of 2,000.
+   * - Cells added
+     - 58: 50 gates from the new netlist (11 of them inverters that take a
+       standing net inverted), 6 flops, the scan buffer and 1 repair buffer.
+       Goal at most 64.
+   * - Cells removed
+     - 6 gates of the err register's old cone
+   * - Cells moved or resized
+     - None. Goal 0 moved.
+   * - Fill
+     - 69 fill and decap cells under the new cells are removed and 134 smaller
+       ones fill the gaps. The frozen check does not count fill.
+   * - Nets rerouted
+     - 109 nets change pins. The router also rips up neighbours, 895 nets in
+       all in the trial. Goal at most 1,000.
+   * - Timing
+     - No new exception. The new worst path runs from ``engine_id`` through the
+       configuration decode and the mask to the err register.
+   * - Frozen table
+     - Keeps ports, pins, pin order, outline, placement and the clock tree.
+       Placement excepts the 6 removed gates, and the clock tree the 6 added
+       flops. Logic, netlist and the base layers change with the function.

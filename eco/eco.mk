@@ -1,0 +1,136 @@
+# Release 1.2: the error-mask ECO on release 1.1's routed engine
+#
+# Release 1.1's RTL and bench stay as they are. The patches in this folder are
+# applied to copies in $(ECO_SRC), the patched RTL is synthesized into
+# $(ECO_OUT)/synth.v, and the ECO stage copies the changed registers' fan-in
+# cones from that netlist into release 1.1's final engine database
+# ($(BUILD)/sae_engine/final.odb), which it never writes.
+
+ECO_SRC := $(BUILD)/eco
+ECO_OUT := $(BUILD)/sae_engine_eco
+ECO_BASE := $(BUILD)/sae_engine
+
+ECO_RTL_NAMES := $(notdir $(RTL_sae_engine))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/rtl/,$(ECO_RTL_NAMES))
+ECO_BENCH := $(ECO_SRC)/tb/sae_engine_tb.sv
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-sources eco-synth eco-layout eco-views eco-gds eco-engine eco-clean
+
+# Patched copies of the RTL and the bench, made again whenever a source or a
+# patch changes. A patch that does not apply cleanly stops make.
+define apply_patch
+	rm -rf $(ECO_SRC)/$(1) $(ECO_SRC)/$(1).new
+	mkdir -p $(ECO_SRC)/$(1).new
+	cp -r $(1) $(ECO_SRC)/$(1).new/
+	patch --batch --forward -p1 -d $(ECO_SRC)/$(1).new < $(2)
+	@if find $(ECO_SRC)/$(1).new -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	    echo "eco: FAIL $(2) left rejects or backups"; exit 1; fi
+	mv $(ECO_SRC)/$(1).new/$(1) $(ECO_SRC)/$(1)
+	rmdir $(ECO_SRC)/$(1).new
+	touch $@
+endef
+
+$(ECO_SRC)/rtl.key: FORCE
+	$(call stage_key,$(sort $(wildcard rtl/*.sv)) eco/rtl.patch,eco rtl)
+
+$(ECO_SRC)/rtl.done: $(ECO_SRC)/rtl.key
+	$(call apply_patch,rtl,eco/rtl.patch)
+
+$(ECO_SRC)/tb.key: FORCE
+	$(call stage_key,$(sort $(wildcard tb/*.sv)) eco/tb.patch,eco tb)
+
+$(ECO_SRC)/tb.done: $(ECO_SRC)/tb.key
+	$(call apply_patch,tb,eco/tb.patch)
+
+$(ECO_RTL_FILES): $(ECO_SRC)/rtl.done
+$(ECO_BENCH): $(ECO_SRC)/tb.done
+
+eco-sources: $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done
+
+# Synthesis of the patched RTL, with the release's synthesis script, through
+# the synthesis rule of the main Makefile in a folder of its own
+eco-synth: $(ECO_SRC)/rtl.done
+	$(MAKE) --no-print-directory BLOCK=sae_engine OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL_FILES)" synth
+
+# Cone copy: the commands that patch the layout, and what they add
+ECO_LIBS = $(shell echo 'source flow/common/platform.tcl; puts [liberty_files SS]' | tclsh)
+ECO_MACRO_LEFS := $(BUILD)/sae_tile/views/sae_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+ECO_CHANGED := err$$_DFF_P_
+ECO_FLOP := SDFHx1_ASAP7_75t_L
+
+$(ECO_OUT)/patch.key: FORCE
+	$(call stage_key,$(ECO_OUT)/synth.v $(ECO_BASE)/final.v eco/patch_netlist.py $(ECO_MACRO_LEFS),$(ECO_CHANGED) $(ECO_FLOP))
+
+$(ECO_OUT)/patch/patch.tcl: $(ECO_OUT)/patch.key
+	@mkdir -p $(@D)
+	$(PYTHON) eco/patch_netlist.py --new $(ECO_OUT)/synth.v --old $(ECO_BASE)/final.v \
+	    $(addprefix --liberty ,$(ECO_LIBS)) $(addprefix --macro-lef ,$(ECO_MACRO_LEFS)) \
+	    --changed '$(ECO_CHANGED)' --flop-cell $(ECO_FLOP) --tcl $@.new --summary $(@D)/summary.json
+	mv $@.new $@
+
+# The ECO stage on release 1.1's final database
+ECO_STAGE_INPUTS = $(ECO_BASE)/final.odb $(ECO_OUT)/patch/patch.tcl eco/functional_eco.tcl $(SDC_sae_engine) \
+    flow/common/platform.tcl flow/common/setup.tcl flow/common/report_cells.tcl flow/sae_engine/setup.tcl \
+    $(LAYOUT_HOOKS) $(TILE_VIEWS)/sae_tile.lef $(sort $(wildcard $(TILE_VIEWS)/sae_tile_*.lib))
+
+$(ECO_OUT)/eco.key: $(ECO_OUT)/patch/patch.tcl FORCE
+	$(call stage_key,$(ECO_STAGE_INPUTS))
+
+$(ECO_OUT)/eco.odb: $(ECO_OUT)/eco.key
+	$(call run_layout_at,eco/functional_eco.tcl,eco,$(ECO_OUT),\
+	    BLOCK=sae_engine SDC_FILE=$(SDC_sae_engine) ECO_BASE_DB=$(abspath $(ECO_BASE)/final.odb) \
+	    ECO_PATCH=$(abspath $(ECO_OUT)/patch/patch.tcl))
+
+eco-layout: $(ECO_OUT)/eco.odb
+
+# Final database, DEF and netlist of the ECO engine
+$(ECO_OUT)/final.key: $(ECO_OUT)/eco.odb FORCE
+	$(call stage_key,$< flow/common/setup.tcl flow/common/platform.tcl flow/common/final.tcl,eco)
+
+$(ECO_OUT)/final.def: $(ECO_OUT)/final.key
+	$(call run_layout_at,flow/common/final.tcl,final,$(ECO_OUT),BLOCK=sae_engine SDC_FILE=$(SDC_sae_engine) FINAL_STAGE=eco)
+
+# GDS, merged as the release's engine is
+ECO_GDS_INPUTS := $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_LEFS_sae_engine) $(GDS_MACROS_sae_engine)
+
+$(ECO_OUT)/gds.key: $(ECO_OUT)/final.def FORCE
+	$(call stage_key,$(ECO_OUT)/final.def $(ECO_GDS_INPUTS) scripts/merge_gds.py,$(GDS_ALLOW_EMPTY_sae_engine))
+
+$(ECO_OUT)/final.gds: $(ECO_OUT)/gds.key
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_OUT)/final.def --tech $(GDS_TECH) \
+	    $(addprefix --lef ,$(GDS_LEFS) $(GDS_LEFS_sae_engine)) $(addprefix --cells ,$(GDS_CELLS)) \
+	    $(addprefix --macro ,$(GDS_MACROS_sae_engine)) --allow-empty '$(GDS_ALLOW_EMPTY_sae_engine)' \
+	    --out $@ 2>&1 | tee $(ECO_OUT)/logs/gds.log
+
+# Abstract and timing views from the routed ECO database
+$(ECO_OUT)/views.key: $(ECO_OUT)/eco.odb FORCE
+	$(call stage_key,$< $(SDC_sae_engine) $(ECO_STAGE_INPUTS) flow/sae_engine/views.tcl,eco)
+
+$(ECO_OUT)/views/sae_engine.lef: $(ECO_OUT)/views.key
+	$(call run_views_at,$(ECO_OUT),eco)
+
+eco-gds: $(ECO_OUT)/final.gds
+eco-views: $(ECO_OUT)/views/sae_engine.lef
+
+# The ECO engine from the release's sources: patched copies, synthesis,
+# the ECO stage, final database, GDS and views
+eco-engine:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory BLOCK=sae_engine eco-gds eco-views
+
+# Pictures of the ECO engine: the whole die, and the new cells and their nets
+# close up, framed with a margin (um) unless ECO_PICTURE_WINDOW gives X0 Y0 X1 Y1
+ECO_PICTURE_CELLS ?= eco_mask_* u_chain.err_mask_reg*
+ECO_PICTURE_MARGIN ?= 5
+ECO_PICTURE_WINDOW ?=
+ECO_PICTURE_HIGHLIGHT = $(foreach cells,$(ECO_PICTURE_CELLS),--highlight '$(cells)')
+
+.PHONY: eco-picture
+eco-picture: $(ECO_OUT)/final.def
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --routed --def $(ECO_OUT)/final.def $(ENGINE_PICTURE_LEFS) \
+	    --out $(ECO_OUT)/sae_engine_eco_routed.png --width 800
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO_OUT)/final.def $(ENGINE_PICTURE_LEFS) $(ECO_PICTURE_HIGHLIGHT) \
+	    $(if $(ECO_PICTURE_WINDOW),--window $(ECO_PICTURE_WINDOW),--fit-highlight $(ECO_PICTURE_MARGIN)) \
+	    --out $(ECO_OUT)/sae_engine_eco_closeup.png --width 800
