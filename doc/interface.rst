@@ -241,9 +241,10 @@ Registers
      - 0
      - Bits 5:0 (word bits 21:16) mask the events of `Errors`_: bit i masks the
        i-th event of the table, in the table's order. A masked event still takes
-       its action but does not raise ``err``. The new mask decides from the cycle
-       in which the word reaches the centre stage, the cycle in which an
-       ``ERR_CLEAR`` write acts. Added in release 1.2.
+       its action but does not raise ``err``. The new mask decides for events
+       that reach the error register in the cycle in which the word is at the
+       centre stage and later, as an ``ERR_CLEAR`` word at the centre stage acts
+       on the value that ``err`` takes in the next cycle. Added in release 1.2.
 
 Writes to other addresses are ignored. Registers cannot be read back.
 
@@ -303,14 +304,17 @@ event leaves ``err`` as it was: a mask never lowers ``err``, and clearing a mask
 bit never raises it for an event that was masked. With ``ERR_MASK`` at 0, its
 value after reset, the engine behaves as release 1.1 did.
 
-Each event reaches the error register a fixed number of cycles after it
-happens, and the mask in force in that cycle decides. A chain event reaches it
-in the cycle in which the offending word is at the centre stage, so a mask
-written by the configuration word just before the block word covers it, and
-one written just after does not. A weight event reaches it one cycle after its
-beat is accepted or its slot is first in line (two groups of one row, 32 open
-lanes, a third window), and a finished row at a full place in the cycle in
-which the row reaches the tracker.
+A chain word reaches the centre stage two cycles after it enters on
+``act_in``. Each event reaches the error register a fixed number of cycles
+after it happens, and the mask in force in that cycle decides. A chain event
+reaches it in the cycle in which the offending word is at the centre stage, so
+a mask written by a configuration word ahead of the block word covers it, and
+one written behind it does not. Two groups of one row reach it one cycle after
+their beat is accepted, a row at 32 open lanes or of a third window one cycle
+after its slot is first in line, and a finished row at a full place in the
+cycle in which the row reaches the tracker. The results of a job after any of
+these events follow the actions in the table, masked or not. A job in which
+a finished row was dropped at a full place may never send its end beat.
 
 .. list-table::
    :header-rows: 1
