@@ -134,3 +134,38 @@ eco-picture: $(ECO_OUT)/final.def
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(ECO_OUT)/final.def $(ENGINE_PICTURE_LEFS) $(ECO_PICTURE_HIGHLIGHT) \
 	    $(if $(ECO_PICTURE_WINDOW),--window $(ECO_PICTURE_WINDOW),--fit-highlight $(ECO_PICTURE_MARGIN)) \
 	    --out $(ECO_OUT)/sae_engine_eco_closeup.png --width 800
+
+# The project's checks and the hand-off folder on the ECO engine. Lockstep
+# runs the release's own bench against release 1.1's RTL, so that every port
+# of every run is compared in every cycle with ERR_MASK at 0; the other
+# checks run the patched bench.
+ECO_RELEASE_BASE := 1869ae0
+ECO_CHECKS := $(BUILD)/checks-eco
+ECO_CHECK_VARS = ENGINE_DIR=$(ECO_OUT) CHECKS=$(ECO_CHECKS) ENGINE_DESIGN=designs/sae_engine_eco.json \
+    ENGINE_BENCH=$(ECO_BENCH) LOCKSTEP_BENCH=tb/sae_engine_tb.sv GATING_RELEASE=$(ECO_RELEASE_BASE)
+
+.PHONY: eco-checks eco-handoff
+eco-checks: $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS) VIEW_STAGE=eco
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff ENGINE_DIR=$(ECO_OUT)
+
+# Release 1.1's bench, unpatched, on the ECO engine's RTL, synthesized and
+# final netlists, with every run's end cycle and figures equal to release 1.1's
+ECO_CYCLES_REFERENCE := tests/cases/release_1.1_cycles.txt
+ECO_LOCKED_OUT := $(SIGNOFF_OUT)/eco-locked-bench
+ECO_LOCKED_LOGS = $(addprefix --logs $(ECO_LOCKED_OUT)/,gatesim/final gatesim/synth bench)
+
+.PHONY: eco-locked-bench eco-locked-bench-test
+eco-locked-bench: $(ECO_SRC)/rtl.done
+	$(SIGNOFF) run signoff/sae_engine_eco_locked.toml -D build=$(BUILD) --only design,bench,gatesim -j 8 \
+	    --out $(ECO_LOCKED_OUT)
+	$(PYTHON) scripts/bench_cycles.py $(ECO_LOCKED_LOGS) --reference $(ECO_CYCLES_REFERENCE)
+
+# The comparison on a reference with one end cycle moved, which it must fail
+eco-locked-bench-test:
+	@mkdir -p $(ECO_CHECKS)/cases
+	sed '0,/end=3609/s//end=3608/' $(ECO_CYCLES_REFERENCE) > $(ECO_CHECKS)/cases/cycles_moved.txt
+	! $(PYTHON) scripts/bench_cycles.py $(ECO_LOCKED_LOGS) --reference $(ECO_CHECKS)/cases/cycles_moved.txt
+	@echo "eco-locked-bench-test: the moved cycle fails"

@@ -1,9 +1,14 @@
 # Project checks of the finished layouts
 
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 TILE_FINAL_DEF ?= $(BUILD)/sae_tile/final.def
 TILE_PLACED_DEF ?= $(BUILD)/sae_tile/place.def
-ENGINE_FINAL_DEF ?= $(BUILD)/sae_engine/final.def
+# The engine under check, its design file and bench: release 1.1's by
+# default, the ECO engine's with eco-checks
+ENGINE_DIR ?= $(BUILD)/sae_engine
+ENGINE_DESIGN ?= designs/sae_engine.json
+ENGINE_BENCH ?= tb/sae_engine_tb.sv
+ENGINE_FINAL_DEF ?= $(ENGINE_DIR)/final.def
 TILE_LIB_DIR ?= $(BUILD)/sae_tile/views
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
@@ -92,7 +97,7 @@ check-scan-engine: $(CELL_MODELS) $(TILE_NETLIST) $(ENGINE_NETLIST)
 	    --chains 56 --limit $(SCAN_CHAIN_LIMIT) --log $(CHECKS)/logs/scan_engine.log
 
 # Four-state reset of the RTL and of the synthesized netlists
-RESET_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sae_engine.json'))['files']))")
+RESET_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ENGINE_DESIGN)'))['files']))")
 
 check-reset: check-reset-rtl check-reset-synth
 
@@ -102,10 +107,10 @@ check-reset-rtl:
 	$(call run_check_sim,$(CHECKS)/reset_rtl.f,reset_x_tb,reset_rtl)
 
 check-reset-synth: $(CELL_MODELS)
-	@test -f $(BUILD)/sae_tile/synth.v -a -f $(BUILD)/sae_engine/synth.v \
+	@test -f $(BUILD)/sae_tile/synth.v -a -f $(ENGINE_DIR)/synth.v \
 	    || { echo "check: FAIL no synthesized netlist of both levels"; exit 1; }
 	printf '%s\n' $(abspath $(CELL_MODELS)) $(SIM_MODELS) \
-	    $(abspath $(BUILD)/sae_tile/synth.v $(BUILD)/sae_engine/synth.v tests/reset_x_tb.sv) > $(CHECKS)/reset_synth.f
+	    $(abspath $(BUILD)/sae_tile/synth.v $(ENGINE_DIR)/synth.v tests/reset_x_tb.sv) > $(CHECKS)/reset_synth.f
 	$(call run_check_sim,$(CHECKS)/reset_synth.f,reset_x_tb,reset_synth)
 
 # Flat timing of both levels in each mode at each corner
@@ -146,7 +151,7 @@ $(LIBERTY_RUNS): check-liberty-%: $(TILE_NETLIST) $(TILE_SPEF)
 # Every bench run with the lane-choice monitor bound into the dispatcher
 # Sign-off's bench takes no bind, so the monitor runs here, on the RTL, and
 # fails a run on the first grant that breaks the choice rule.
-BENCH_PLUSARGS := $(shell $(PYTHON) -c "import json; print(len(json.load(open('designs/sae_engine.json'))['bench']['plusargs']))")
+BENCH_PLUSARGS := $(shell $(PYTHON) -c "import json; print(len(json.load(open('$(ENGINE_DESIGN)'))['bench']['plusargs']))")
 CHOICE_RUNS := $(addprefix check-choice-,$(shell seq 1 $(BENCH_PLUSARGS)))
 CHOICE_RTL ?= $(RESET_RTL)
 CHOICE_LIST := $(CHECKS)/choice.f
@@ -155,23 +160,24 @@ check-choice: $(CHOICE_RUNS)
 
 $(CHOICE_LIST): FORCE
 	@mkdir -p $(@D)
-	printf '%s\n' $(SIM_MODELS) $(abspath $(CHOICE_RTL) tb/sae_engine_tb.sv tb/sae_dispatch_monitor.sv) > $@
+	printf '%s\n' $(SIM_MODELS) $(abspath $(CHOICE_RTL) $(ENGINE_BENCH) tb/sae_dispatch_monitor.sv) > $@
 
 $(CHOICE_RUNS): check-choice-%: $(CHOICE_LIST)
 	$(call run_check_sim,$(CHOICE_LIST),sae_engine_tb,choice_$*,\
-	    $$($(PYTHON) -c "import json; print(json.load(open('designs/sae_engine.json'))['bench']['plusargs'][$* - 1])"))
+	    $$($(PYTHON) -c "import json; print(json.load(open('$(ENGINE_DESIGN)'))['bench']['plusargs'][$* - 1])"))
 
 # Clock gating: every bench run in lockstep with release 1.0, and the
 # workload with every gate's passed cycles counted. The release RTL is taken
 # from git at each run and its modules renamed, so both engines elaborate side
 # by side with the shared cell and memory models.
 GATING := $(CHECKS)/gating
-GATING_RELEASE := 649b2da
+GATING_RELEASE ?= 649b2da
+LOCKSTEP_BENCH ?= $(ENGINE_BENCH)
 GATING_RTL ?= $(RESET_RTL)
 LOCKSTEP_RUNS := $(addprefix check-gating-lockstep-,$(shell seq 1 $(BENCH_PLUSARGS)))
 LOCKSTEP_LIST ?= $(GATING)/lockstep.f
 ACTIVITY_LIST ?= $(GATING)/activity.f
-BENCH_ARGS = $$($(PYTHON) -c "import json; print(json.load(open('designs/sae_engine.json'))['bench']['plusargs'][$(1) - 1])")
+BENCH_ARGS = $$($(PYTHON) -c "import json; print(json.load(open('$(ENGINE_DESIGN)'))['bench']['plusargs'][$(1) - 1])")
 
 check-gating: check-gating-lockstep check-gating-activity
 check-gating-lockstep: $(LOCKSTEP_RUNS)
@@ -183,7 +189,7 @@ $(LOCKSTEP_LIST): $(GATING)/release/files.f FORCE
 	@mkdir -p $(@D)
 	printf '%s\n' $(SIM_MODELS) $(abspath $(GATING_RTL)) > $@
 	cat $(GATING)/release/files.f >> $@
-	printf '%s\n' $(abspath tb/sae_engine_tb.sv tests/gating/sae_lockstep.sv) >> $@
+	printf '%s\n' $(abspath $(LOCKSTEP_BENCH) tests/gating/sae_lockstep.sv) >> $@
 
 $(LOCKSTEP_RUNS): check-gating-lockstep-%: $(LOCKSTEP_LIST)
 	$(call run_check_sim,$(LOCKSTEP_LIST),sae_engine_tb,lockstep_$*,$(CHECK_SIM_ONE_THREAD) $(call BENCH_ARGS,$*))
@@ -192,7 +198,7 @@ $(LOCKSTEP_RUNS): check-gating-lockstep-%: $(LOCKSTEP_LIST)
 
 $(ACTIVITY_LIST): FORCE
 	@mkdir -p $(@D)
-	printf '%s\n' $(SIM_MODELS) $(abspath $(GATING_RTL) tb/sae_engine_tb.sv tests/gating/sae_gate_activity.sv) > $@
+	printf '%s\n' $(SIM_MODELS) $(abspath $(GATING_RTL) $(ENGINE_BENCH) tests/gating/sae_gate_activity.sv) > $@
 
 check-gating-activity: $(ACTIVITY_LIST)
 	@mkdir -p $(CHECKS)/reports

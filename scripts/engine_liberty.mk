@@ -1,6 +1,6 @@
 # Engine Liberty models against flat extracted timing
 
-ENGINE_LIB_DIR ?= $(BUILD)/sae_engine/views
+ENGINE_LIB_DIR ?= $(ENGINE_DIR)/views
 ENGINE_LIBERTY_MODES := func shift
 ENGINE_LIBERTY_RUNS := $(foreach corner,$(LIBERTY_CORNERS),\
     $(foreach mode,$(ENGINE_LIBERTY_MODES),check-engine-liberty-$(mode)-$(corner)))

@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)-work
-HANDOFF_ENGINE := $(BUILD)/sae_engine
+HANDOFF_ENGINE ?= $(ENGINE_DIR)
 HANDOFF_TILE := $(BUILD)/sae_tile
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift

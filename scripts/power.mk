@@ -9,8 +9,8 @@ POWER_SIGNOFF_MW ?= 136.7
 # Share of cell pins whose activity must come from the SAIF (or be constant)
 POWER_MIN_ANNOTATED ?= 0.99
 
-POWER_ENGINE_NETLIST ?= $(BUILD)/checks/sae_engine/netlist.v
-POWER_ENGINE_SPEF ?= $(BUILD)/checks/sae_engine/parasitics.spef
+POWER_ENGINE_NETLIST ?= $(CHECKS)/sae_engine/netlist.v
+POWER_ENGINE_SPEF ?= $(CHECKS)/sae_engine/parasitics.spef
 POWER_TILE_NETLIST ?= $(BUILD)/checks/sae_tile/netlist.v
 POWER_TILE_SPEF ?= $(BUILD)/checks/sae_tile/parasitics.spef
 POWER_CELL_MODELS ?= $(BUILD)/checks/cells.v

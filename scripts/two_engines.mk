@@ -1,6 +1,6 @@
 # Two engines abutted and timed from their views
 
-TWO_ENGINES_VIEWS ?= $(BUILD)/sae_engine/views
+TWO_ENGINES_VIEWS ?= $(ENGINE_DIR)/views
 TWO_ENGINES_LEF ?= $(TWO_ENGINES_VIEWS)/sae_engine.lef
 TWO_ENGINES_DIR ?= $(CHECKS)/two_engines
 TWO_ENGINES_NETLIST = $(TWO_ENGINES_DIR)/two_engines.v
