@@ -168,7 +168,7 @@ ci-flow: $(OUT)/place.odb
 equivalence: $(OUT)/place.odb
 	$(run_equivalence)
 
-# Continuous integration: function at both levels, the tile through placement
+# Continuous integration: function at both levels and of the ECO engine, the tile through placement
 # with its checks and equivalence, the early constraint checks of both levels,
 # and the engine's floorplan check
 # Sign-off runs hold scan_en by case analysis, so the flow's free scan_en
@@ -191,6 +191,8 @@ ci: ci-function
 ci-function:
 	$(SIGNOFF) run signoff/sae_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-engine-function
 	$(SIGNOFF) run signoff/sae_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-tile-function
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run signoff/sae_engine_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-eco-function
 
 ci-early:
 	$(MAKE) BLOCK=sae_tile views
@@ -198,18 +200,22 @@ ci-early:
 	$(SIGNOFF) run signoff/sae_tile.toml --early $(BUILD)/sae_tile/place.def -j 8 --out $(SIGNOFF_OUT)/ci-tile-early
 	$(SIGNOFF) run signoff/sae_engine.toml --early $(BUILD)/sae_engine/synth.v -j 8 --out $(SIGNOFF_OUT)/ci-engine-early
 
-# Whole sign-off: every level from RTL to GDS, the sign-off command on each,
-# then the project's own checks. A failure of one step doesn't stop the next,
-# and the target fails at the end if any step failed.
+# Whole sign-off of release 1.2: the tile and release 1.1's engine from RTL to
+# GDS, the error-mask ECO on that engine, the sign-off command on the tile and
+# the ECO engine, the hand-off folder from the ECO engine, then the project's
+# own checks on it. A failure of one step doesn't stop the next, and the
+# target fails at the end if any step failed.
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) BLOCK=sae_tile gds && $(MAKE) BLOCK=sae_tile views VIEW_STAGE=eco || failed="$$failed tile-layout"; \
 	$(SIGNOFF) run signoff/sae_tile.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_tile || failed="$$failed sae_tile"; \
-	$(MAKE) BLOCK=sae_engine gds VIEW_STAGE=eco && $(MAKE) BLOCK=sae_engine views VIEW_STAGE=eco || failed="$$failed engine-layout"; \
-	$(SIGNOFF) run signoff/sae_engine.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_engine || failed="$$failed sae_engine"; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
-	$(MAKE) checks VIEW_STAGE=eco || failed="$$failed checks"; \
+	$(MAKE) BLOCK=sae_engine final VIEW_STAGE=eco || failed="$$failed engine-layout"; \
+	$(MAKE) eco-engine || failed="$$failed eco-layout"; \
+	$(SIGNOFF) run signoff/sae_engine_eco.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_engine_eco || failed="$$failed sae_engine_eco"; \
+	$(MAKE) eco-handoff || failed="$$failed handoff"; \
+	$(MAKE) eco-checks || failed="$$failed checks"; \
+	$(MAKE) eco-locked-bench || failed="$$failed locked-bench"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
