@@ -5,9 +5,10 @@ The plan of Olathe-SAE was reviewed against its requirements before design work
 began, by working concrete cases through it. Each row below is a fault that a case
 showed, the fix that the specification now carries, and the test or run that
 covers it. The case numbers R1 to R9 come from the first review, S1 to S3 from a
-second review of the plan, D1 onward from the design work itself, and G1 onward
-from a review of the clock-gating and bus-steering plan of release 1.1, made
-from the specification alone.
+second review of the plan, D1 onward from the design work itself, G1 onward
+from a review of the clock-gating and bus-steering plan of release 1.1, and E1
+onward from a review of release 1.2's error-mask ECO plan, each made from the
+specification and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +330,156 @@ from the specification alone.
        calls. Moving the cells to their own side without a band did not
        clear the overflow (156%).
      - Engine global route without overflow; routed without violations.
+   * - E1
+     - A mask write and an event reach the error register in one cycle. Chain
+       events cannot meet a write, and for events 3 to 5 the meeting cycle lies
+       inside the engine.
+     - low
+     - The interface page gives the cycle in which each event reaches the
+       error register, counted from the ports, and that a chain word is at the
+       centre stage two cycles after it enters.
+     - Bench ``test=errors``: the block-word and beat sweeps switch exactly
+       once, at offsets 1 and 1.
+   * - E2
+     - The mask in force is the written value while the write is at the centre
+       stage, which puts the target compare and the decode in series with the
+       err register's input. No slack was given.
+     - medium
+     - Kept, since a write must act where ``ERR_CLEAR`` acts. The path is timed
+       with the other input paths under the ``engine_id`` budget and is the
+       new logic's worst path. Sign-off slack is in ``runs/eco-01``.
+     - Sign-off timing of the ECO engine at SS, TT and FF.
+   * - E3
+     - Events 3 and 4 stop the stream. Reported as a level, a cleared mask bit
+       would raise ``err``; reported once, a masked event hides a stopped
+       stream.
+     - medium
+     - The interface page states that every event is reported once and that
+       masking bits 3 or 4 hides a stopped stream, whose only sign is
+       ``wgt_ready`` held low.
+     - Bench ``test=errors``: stopped stream with bit 3 or 4 masked, cleared
+       and unmasked, ``err`` and ``wgt_ready`` low for 200 cycles.
+   * - E4
+     - ``ERR_CLEAR`` and a masked event in one cycle could be read to keep
+       ``err`` high.
+     - low
+     - The interface page states that the clear wins, and gives the error
+       register's equation.
+     - Bench ``test=errors``: clear swept against a masked and an unmasked
+       event.
+   * - E5
+     - In an array, resetting one engine clears its mask, and a broadcast mask
+       that passes an engine in reset is lost.
+     - low
+     - The interface page asks firmware to write ``ERR_MASK`` again after any
+       reset of an engine. The mask flops reset from the spine's reset stage
+       with the err register.
+     - Bench ``test=errors``: reset in traffic with the mask at 3f, for each
+       event.
+   * - E6
+     - A broadcast mask reaches engine k 3k cycles after engine 0, and weight
+       events further east are not masked meanwhile.
+     - low
+     - The interface page gives the latency along the array and the order of
+       mask and ``ERR_CLEAR`` writes.
+     - Specification only. The bench has one engine.
+   * - E7
+     - Six new sinks on a leaf slow its 19 standing sinks, whose paths are
+       held, so their hold could fail with no repair.
+     - medium
+     - The flops join the two nearest leaves (four and two sinks), and hold at
+       every sink is timed by sign-off at FF.
+     - Sign-off hold at FF; flat skew check.
+   * - E8
+     - The scan path into the new flops comes from a register on another leaf,
+       with a buffer count fixed before hold is known.
+     - low
+     - The predecessor is taken on the free register tree, and the repair may
+       add hold buffers on the new nets. None was needed.
+     - Sign-off hold in the shift mode at FF; scan shift check through every
+       chain.
+   * - E9
+     - Chain order changes, so release 1.1's patterns no longer apply, and
+       after shift the mask holds shifted data.
+     - low
+     - The integration notes give the changed chain and ask for a reset after
+       shift.
+     - Scan shift check on the ECO netlist.
+   * - E10
+     - New loads on the ``engine_id`` port nets would change the pin
+       capacitance of views that integration holds, and loads on the err
+       register's output could move its output delay.
+     - medium
+     - Cone inputs at a port join the net behind the port's own buffer. The
+       err register's output net keeps its port buffer as its only path to
+       the pin.
+     - Liberty pin capacitance of the ECO views against release 1.1's; sign-off
+       output timing.
+   * - E11
+     - A rare net matched by random patterns alone could wire an event to the
+       wrong net.
+     - high
+     - Nets that random patterns set fewer than 32 times in 2,048 are never
+       matched, the seed is fixed, and sign-off's equivalence check proves the
+       whole ECO netlist against the patched RTL's netlist.
+     - Sign-off equivalence of the ECO engine.
+   * - E12
+     - The eight-load rule would leave the mask flops no legal reset or data
+       connection, and inverters on standing nets add load to held drivers.
+     - low
+     - Register outputs and ports are exempt from the rule. Standing paths
+       are timed by sign-off after the ECO.
+     - Sign-off timing; flat timing across both levels.
+   * - E13
+     - If the frozen check counted fill, the lifted fill would fail placement.
+     - low
+     - Checked on the trial: placement counts the 6 removed gates only.
+     - Frozen check of the ECO engine.
+   * - E14
+     - The trial ran on a rebuild, not on the database handed to integration,
+       and the exception names come from a run.
+     - medium
+     - The flow repeats exactly at a fixed thread count: this session's
+       rebuild of release 1.1's engine gave databases identical byte for byte
+       to the clean rebuild's at every stage. The ECO stage's random seed is
+       fixed.
+     - Clean rebuild of release 1.2 and its frozen check.
+   * - E15
+     - The router rips up about 900 nets, which the frozen check does not
+       compare, and a new wire could land on a reserved M7 track.
+     - medium
+     - The ECO blocks the reserved tracks while it routes, and the whole
+       sign-off and the flat checks run on the result.
+     - M7 reservation check; sign-off; flat timing and clock checks.
+   * - E16
+     - Release 1.1's bench writes address 0x02, which release 1.1 ignored and
+       which now sets a mask bit.
+     - low
+     - The write sets bit 0 in the configuration run, where no block word is
+       dropped before the next reset. Kept as it is.
+     - Release 1.1's bench on the ECO engine: every port of every run equal to
+       release 1.1's in every cycle (lockstep), and the end cycles of 108
+       bench and gate-level runs equal.
+   * - E17
+     - Data bits above 5 are not defined.
+     - low
+     - The interface page states that they are ignored and gives a bit table.
+     - Bench ``test=errors``: a write of FFFFFFC0 masks nothing.
+   * - E18
+     - Several passages still read as if every event raised ``err``.
+     - low
+     - The stream rules and the meeting table say "unless masked".
+     - Specification only.
+   * - E19
+     - Synthesis of the patched RTL could rename or merge a register elsewhere.
+     - medium
+     - The cone copy stops if any register of the layout is missing from the
+       new netlist.
+     - ECO stage (none missing).
+   * - E20
+     - Placing each new cell at the mean of its connections can pull it far
+       from the centre stage.
+     - low
+     - Kept. The flops stand within 6 um of each other, and the other cells sit
+       next to the nets that they read (x = 92 to 195 um).
+     - Close-up picture in ``runs/eco-01``.

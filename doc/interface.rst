@@ -164,7 +164,8 @@ Stream rules
 ~~~~~~~~~~~~
 
 The host must keep these rules. The engine raises ``err`` where `Errors`_ says
-so, and its results are then undefined until the next reset.
+so, unless ``ERR_MASK`` masks the event, and its results are then undefined
+until the next reset, masked or not.
 
 1. A row's groups arrive in order. Two groups of one row never share a beat.
 2. At most 32 rows are open at any point of the stream, counted slot by slot. A
@@ -239,8 +240,9 @@ Registers
    * - 0x02
      - ``ERR_MASK``
      - 0
-     - Bits 5:0 (word bits 21:16) mask the events of `Errors`_: bit i masks the
-       i-th event of the table, in the table's order. A masked event still takes
+     - Bits 5:0 (word bits 21:16) mask the events of `Errors`_, one bit each as
+       listed there. Data bits 31:6 are ignored and should be written as 0. A
+       masked event still takes
        its action but does not raise ``err``. The new mask decides for events
        that reach the error register in the cycle in which the word is at the
        centre stage and later, as an ``ERR_CLEAR`` word at the centre stage acts
@@ -293,13 +295,31 @@ block word with ``act_in_first`` high is captured as block 0.
 Errors
 ------
 
-``err`` rises within four cycles of any of these events and stays high until
-``ERR_CLEAR`` or reset. A weight event counts from the cycle in which the beat is
+``err`` rises within four cycles of any of these events, unless ``ERR_MASK``
+masks it, and stays high until ``ERR_CLEAR`` or reset. A weight event counts from the cycle in which the beat is
 accepted or its offending slot is first in line, a chain event from the cycle in
 which the word enters.
 
-``ERR_MASK`` bit i keeps the i-th event of the table (bit 0 the first) off
-``err``. The engine takes the event's action whatever the mask, and a masked
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bit
+     - Event kept off ``err``
+   * - 0
+     - Block word on a full FIFO
+   * - 1
+     - ``act_in_first`` out of place
+   * - 2
+     - Two groups of one row in a beat
+   * - 3
+     - New row with all 32 lanes open
+   * - 4
+     - Row of a third window
+   * - 5
+     - Finished row at a full place
+
+``ERR_MASK`` keeps the events of its set bits off ``err``. The engine takes the event's action whatever the mask, and a masked
 event leaves ``err`` as it was: a mask never lowers ``err``, and clearing a mask
 bit never raises it for an event that was masked. With ``ERR_MASK`` at 0, its
 value after reset, the engine behaves as release 1.1 did.
@@ -312,9 +332,14 @@ a mask written by a configuration word ahead of the block word covers it, and
 one written behind it does not. Two groups of one row reach it one cycle after
 their beat is accepted, a row at 32 open lanes or of a third window one cycle
 after its slot is first in line, and a finished row at a full place in the
-cycle in which the row reaches the tracker. The results of a job after any of
-these events follow the actions in the table, masked or not. A job in which
-a finished row was dropped at a full place may never send its end beat.
+cycle in which the row reaches the tracker. Every event is reported once.
+The two that stop the stream (bits 3 and 4) are reported in the cycle in which
+the waiting row is first found, not in every cycle that it waits, so a mask
+bit cleared while the stream stands still raises nothing. Masking them
+therefore hides a stopped stream, whose only sign is then ``wgt_ready`` held
+low, so firmware that masks bits 3 or 4 should watch ``wgt_ready`` and the
+job-end beats itself. A job in which a finished row was dropped at a full
+place may never send its end beat.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +390,8 @@ resource, with its outcome.
      - The tracker takes one, round robin between west and east, and the other
        chain waits one cycle. Both rows are kept.
    * - A block word on a full FIFO.
-     - Taken if a word leaves the FIFO in the same cycle, else dropped with ``err``.
+     - Taken if a word leaves the FIFO in the same cycle, else dropped, with
+       ``err`` unless bit 0 of ``ERR_MASK`` is set.
    * - A row of a third window.
      - Waits in the dispatcher until the oldest window has been released, and the
        beat's later slots wait behind it.
@@ -391,4 +417,19 @@ resource, with its outcome.
        event of that class raises ``err``.
    * - Reset with a mask set.
      - Reset clears ``ERR_MASK`` with the rest of the engine, so every event
-       raises ``err`` again after reset until the mask is written anew.
+       raises ``err`` again after reset until the mask is written anew. A mask
+       word that passes an engine while it is in reset is not taken, so
+       firmware writes ``ERR_MASK`` again after any reset of an engine, once
+       ``CTRL`` writes are taken.
+   * - ``ERR_CLEAR`` and a masked event in one cycle.
+     - The clear wins and ``err`` falls, since a masked event is not an error.
+       The error register takes the OR of the unmasked events and of ``err``
+       held while no ``ERR_CLEAR`` acts.
+   * - A broadcast ``ERR_MASK`` write along the array.
+     - Each engine takes it at its own centre stage, three cycles after the
+       engine to its west, so the last of 64 engines takes it 191 cycles after
+       it enters the first. Block words behind it are covered in every engine,
+       but weight and tracker events in engines further east are not masked
+       until the word reaches them. Send the mask, then a broadcast
+       ``ERR_CLEAR``, and trust the shared error line once both have passed the
+       whole array.

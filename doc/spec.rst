@@ -728,14 +728,16 @@ and never writes. It runs these steps:
 #. Synthesize the patched RTL with release 1.1's synthesis script.
 #. Find the registers whose input cones change: the err register and the six
    new flops. Register names match between the two netlists, gate and net names
-   do not.
+   do not. The step stops if a register of the layout is missing from the new
+   netlist.
 #. Copy each cone from the new netlist into the database, gate by gate from the
    register back. A cone net whose function over the registers and ports equals
    that of a net in the layout (2,048 random patterns on both netlists) takes
    that net, or its inverse through a new inverter, instead of more gates. A
    layout net qualifies only if it drives at most eight loads through its
    buffers, because the reset tree slowed down by 80 ps when the new logic
-   loaded its first stage in a trial.
+   loaded its first stage in a trial. Register outputs and ports are taken as
+   they are, a port behind its own buffer.
 #. Remove the gates of the err register's old cone that nothing else reads.
 #. Lock every standing cell, lift the fill, place each new cell at the mean of
    the cells that it connects to, and legalize the new cells alone.
@@ -757,35 +759,42 @@ rebuild of release 1.1 and are the ECO's goals in its sign-off configuration.
    * - Item
      - Plan
    * - New registers
-     - ``u_chain.err_mask_reg[5:0]``, scan flops (``SDFHx1``) on ``clk``
+     - ``u_chain.err_mask_reg[5:0]``, scan flops (``SDFHx1``) on ``clk``,
+       reset with the err register from the spine's reset stage
    * - Clock
-     - The leaf ``clknet_leaf_145_clk_spine_head`` of the free register tree,
-       which grows from 19 to 25 sinks. The leaf's delay grows by a few ps, well
-       inside the 100 ps skew cap (44.2 ps flat in release 1.1).
+     - The nearest leaves of the free register tree:
+       ``clknet_leaf_133_clk_spine_head`` grows from 24 to 28 sinks and
+       ``clknet_leaf_134_clk_spine_head`` from 23 to 25. Each leaf's delay
+       grows by a few ps, well inside the 100 ps skew cap (44.2 ps flat in
+       release 1.1). Hold into every sink of both leaves is timed at FF by
+       sign-off.
    * - Place of the new cells
      - Free sites of the spine near the chain's centre stage and the err
-       register, about x = 160 to 245 um and y = 120 to 145 um
+       register. The flops stand within 6 um of each other at about x = 176 to
+       182 um, y = 147 to 151 um, and the other new cells between x = 92 and
+       195 um, y = 110 and 152 um, next to the nets that they read.
    * - Scan
-     - Chain 50, after ``u_block_stage.fifo[5][16]`` (the nearest register on
-       the free tree with one scan successor), through one buffer. The chain
-       grows from 1,179 to 1,185 flops, under the cap of 2,000.
+     - After ``u_chain.act_out_data[138]``, the nearest register on the free
+       tree with one scan successor, through one buffer. That chain grows by
+       six flops, under the cap of 2,000.
    * - Cells added
-     - 58: 50 gates from the new netlist (11 of them inverters that take a
-       standing net inverted), 6 flops, the scan buffer and 1 repair buffer.
-       Goal at most 64.
+     - 62: 49 gates of the new netlist (11 of them inverters that take a
+       standing net inverted), 6 flops, the scan buffer, and 6 cells of the
+       repair (4 buffers, and 2 gates that replace one copied gate). Goal at
+       most 64.
    * - Cells removed
      - 6 gates of the err register's old cone
    * - Cells moved or resized
      - None. Goal 0 moved.
    * - Fill
-     - 69 fill and decap cells under the new cells are removed and 134 smaller
+     - 82 fill and decap cells under the new cells are removed and 156 smaller
        ones fill the gaps. The frozen check does not count fill.
    * - Nets rerouted
-     - 109 nets change pins. The router also rips up neighbours, 895 nets in
-       all in the trial. Goal at most 1,000.
+     - 111 nets change pins. The router also rips up neighbours, up to about
+       900 nets in all. Goal at most 1,000.
    * - Timing
-     - No new exception. The new worst path runs from ``engine_id`` through the
-       configuration decode and the mask to the err register.
+     - No new exception. The new logic's worst path runs from ``engine_id``
+       through the configuration decode and the mask to the err register.
    * - Frozen table
      - Keeps ports, pins, pin order, outline, placement and the clock tree.
        Placement excepts the 6 removed gates, and the clock tree the 6 added

@@ -214,6 +214,11 @@ def port_buffer_output(netlist, port):
     return port
 
 
+def layout_name(name):
+    """An instance name as the layout database holds it, with escaped brackets"""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 # Simulation on random leaf values
 
 def simulate(netlist, leaf_values, bits, functions):
@@ -278,6 +283,11 @@ def main():
     new_registers = sorted(name for name in new.instances
                            if not new.combinational(name) and new.instances[name][0] in library
                            and name not in old.instances)
+    lost = sorted(name for name in old.instances
+                  if not old.combinational(name) and old.instances[name][0] in library
+                  and name not in new.instances)
+    if lost:
+        sys.exit(f"patch: FAIL {len(lost)} registers of the layout are not in the new netlist, such as {lost[:3]}")
     changed = sorted(set(args.changed))
     for name in changed:
         if name not in old.instances or name not in new.instances:
@@ -380,11 +390,11 @@ def main():
     for name in new_registers:
         cell, pins = new.instances[name]
         data = resolve(pins["D"])
-        commands.append(f"eco_register {{{name}}} {args.flop_cell} {{{data}}} {registers_out[name]}")
+        commands.append(f"eco_register {{{layout_name(name)}}} {args.flop_cell} {{{data}}} {registers_out[name]}")
     for name in changed:
         cell, pins = new.instances[name]
         data = resolve(pins["D"])
-        commands.append(f"eco_rewire {{{name}}} D {{{data}}}")
+        commands.append(f"eco_rewire {{{layout_name(name)}}} D {{{data}}}")
 
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(commands) + "\n")
