@@ -1,6 +1,6 @@
 --- a/tb/sae_engine_tb.sv
 +++ b/tb/sae_engine_tb.sv
-@@ -1127,6 +1127,611 @@
+@@ -1127,6 +1127,755 @@
      repeat (10) @(negedge clk);
    endtask
  
@@ -353,6 +353,70 @@
 +    mask_results("err_first_low", 1);
 +  endtask
 +
++  task automatic hold_stopped(input int cycles, input string what);
++    repeat (cycles) begin
++      @(negedge clk);
++      if (err !== 1'b0) fail($sformatf("err high after %s, the stream error was masked", what));
++      if (wgt_ready !== 1'b0) fail($sformatf("wgt_ready high after %s, the stream must stay stopped until reset", what));
++    end
++  endtask
++
++  // Stop the stream with its event masked, then clear err and the mask bit.
++  // The event was reported once and never raised err, so neither may raise it
++  // now.
++  task automatic unmask_stopped(input string name, input int event_bit);
++    int start;
++    int quiet;
++    int stopped_beats;
++    reset_engine(8);
++    write_mask(6'd1 << event_bit);
++    load_case(name);
++    strip_error_flags();
++    error_case = 1'b0;
++    stream_stops = 1'b0;
++    result_count = 0;
++    case_name = $sformatf("%s, ERR_MASK %02h, then unmasked", name, 6'd1 << event_bit);
++    start = cycle;
++    launch_case();
++
++    // wait for the stream to stop
++    quiet = 0;
++    while (!(chain_done && quiet >= 40)) begin
++      @(negedge clk);
++      if (err !== 1'b0) fail("err high after a masked stream error");
++      quiet = wgt_ready === 1'b0 ? quiet + 1 : 0;
++      if (beats_taken == beat_count) fail("every beat taken, the masked stream error did not stop the stream");
++      if (cycle > start + 3000) fail($sformatf("watchdog: %0d of %0d beats taken", beats_taken, beat_count));
++    end
++    stopped_beats = beats_taken;
++    $display("[%0d] case %s: stream stopped after %0d beats with err low", cycle, case_name, stopped_beats);
++
++    // clear err, then the mask bit
++    config_and_wait(ENGINE_ID, 1'b0, 8'h01, 32'h1);
++    hold_stopped(8, "ERR_CLEAR");
++    config_and_wait(ENGINE_ID, 1'b0, 8'h02, 32'h0);
++    hold_stopped(200, "the mask bit was cleared");
++    if (beats_taken != stopped_beats) fail("beat taken after the stream stopped");
++    $display("[%0d] case %s: err and wgt_ready low for 200 cycles after ERR_CLEAR and ERR_MASK 00", cycle, case_name);
++    stop_case();
++
++    // reset, after which the event raises err again
++    $display("[%0d] mask: reset, then %s with ERR_MASK 00", cycle, name);
++    reset_engine(8);
++    run_case(name);
++    if (beats_taken != stopped_beats)
++      fail($sformatf("stream stopped after %0d beats with err raised, %0d with the event masked", beats_taken,
++                     stopped_beats));
++  endtask
++
++  task automatic unmask_stops();
++    for (int event_bit = 3; event_bit <= 4; event_bit++) begin
++      $display("[%0d] mask: bit %0d, %s stopped, then ERR_CLEAR and the bit cleared", cycle, event_bit,
++               mask_cases[event_bit]);
++      unmask_stopped(mask_cases[event_bit], event_bit);
++    end
++  endtask
++
 +  // Sweeps of a mask write across an event
 +
 +  int sweep_offset [0:63];
@@ -523,6 +587,84 @@
 +    end
 +  endtask
 +
++  // ERR_CLEAR against an event of class 2
++
++  // The ERR_CLEAR word is at the centre stage two cycles after it enters, and
++  // two groups of one row reach the error register one cycle after their beat
++  // is taken, so they meet with the beat one cycle behind the word.
++  localparam int CLEAR_MEET = 1;
++  localparam int CLEAR_SWEEP = 3;
++
++  // Drive a beat with two groups of one new row, offset cycles after an
++  // ERR_CLEAR word enters the chain (negative: before it), with err high, and
++  // check err in every cycle. The clear lowers err three cycles after its word
++  // enters. An unmasked event raises err two cycles after its beat is taken,
++  // so it wins when it meets the clear and is cleared when it comes first.
++  task automatic race_clear(input int offset, input bit masked, input int row, output string outcome);
++    logic [511:0] beat;
++    int clear_step;
++    int beat_step;
++    int clear_cycle;
++    bit expected;
++    bit fell;
++    beat = empty_beat();
++    beat[127:0] = make_group(row, 8, 1'b0, 1'b0);
++    beat[255:128] = make_group(row, 8, 1'b1, 1'b0);
++    clear_step = offset < 0 ? -offset : 0;
++    beat_step = offset < 0 ? 0 : offset;
++    fell = 1'b0;
++    for (int step = 0; step <= clear_step + beat_step + 10; step++) begin
++      @(posedge clk);
++      if (step == clear_step) push_config(ENGINE_ID, 1'b0, 8'h01, 32'h1);
++      @(negedge clk);
++      if (step == 0) clear_cycle = cycle + clear_step;
++      if (step == beat_step) begin
++        if (wgt_ready !== 1'b1) fail("wgt_ready low for a beat of the ERR_CLEAR sweep");
++        wgt_valid = 1'b1;
++        wgt_data = beat;
++      end else begin
++        wgt_valid = 1'b0;
++        wgt_data = random512();
++      end
++
++      if (cycle < clear_cycle + 3) expected = 1'b1;
++      else expected = !masked && offset >= CLEAR_MEET && cycle >= clear_cycle + offset + 2;
++      if (err !== expected)
++        fail($sformatf("err %b in cycle %0d of the ERR_CLEAR word, expected %b (beat offset %0d)", err,
++                       int'(cycle) - clear_cycle, expected, offset));
++      if (err === 1'b0) fell = 1'b1;
++    end
++    outcome = !fell ? "stayed high" : err === 1'b1 ? "fell and rose again" : "fell";
++  endtask
++
++  task automatic sweep_clear();
++    logic [5:0] mask;
++    string outcome;
++    int row;
++    int falls;
++    fill_fifo();
++    row = 0;
++    for (int masked = 1; masked >= 0; masked--) begin
++      mask = masked ? 6'h04 : 6'h00;
++      case_name = $sformatf("ERR_CLEAR sweep, ERR_MASK %02h", mask);
++      write_mask(mask);
++      falls = 0;
++      for (int offset = CLEAR_MEET - CLEAR_SWEEP; offset <= CLEAR_MEET + CLEAR_SWEEP; offset++) begin
++        // raise err with a block word on the full FIFO
++        if (err !== 1'b1) overrun_block(1'b1);
++        err_mode = ERR_FREE;
++        race_clear(offset, masked, row, outcome);
++        row++;
++        if (outcome != "stayed high") falls++;
++        $display("[%0d] %s: beat taken %0d cycles %s ERR_CLEAR enters (offset %0d), err %s", cycle, case_name,
++                 offset < 0 ? -offset : offset, offset < 0 ? "before" : "after", offset, outcome);
++      end
++      $display("[%0d] %s: err fell at %0d of %0d offsets", cycle, case_name, falls, 2 * CLEAR_SWEEP + 1);
++    end
++    if (err === 1'b1) clear_error();
++    else err_mode = ERR_LOW;
++  endtask
++
 +  // Mask, ERR_CLEAR and reset
 +
 +  task automatic mask_sticky();
@@ -602,8 +744,10 @@
 +
 +  task automatic run_mask();
 +    mask_events();
++    unmask_stops();
 +    sweep_block();
 +    sweep_beat();
++    sweep_clear();
 +    mask_sticky();
 +    mask_writes();
 +    mask_reset();
@@ -612,7 +756,7 @@
    task automatic run_errors();
      string names [7];
      names = '{"err_same_beat", "err_open33", "err_window", "err_duplicate", "err_overrun",
-@@ -1135,6 +1740,7 @@
+@@ -1135,6 +1884,7 @@
        if (i > 0) reset_engine(8);
        run_case(names[i]);
      end
@@ -620,7 +764,7 @@
    endtask
  
    // Main
-@@ -1189,6 +1795,7 @@
+@@ -1189,6 +1939,7 @@
        "reset": run_reset();
        "config": run_config();
        "errors": run_errors();
