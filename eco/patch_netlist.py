@@ -206,6 +206,16 @@ def tree_loads(netlist, net, depth=0):
     return count
 
 
+def canonical(netlist, net):
+    """A net traced back through the buffers that drive it"""
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if not driver or not is_buffer(netlist, driver[0]):
+            return net
+        net = netlist.instances[driver[0]][1]["A"]
+    return net
+
+
 def port_buffer_output(netlist, port):
     """The net behind an input port's own buffer, where it has one"""
     loads = netlist.loads.get(port, [])
@@ -220,6 +230,35 @@ def layout_name(name):
 
 
 # Simulation on random leaf values
+
+def simulate_cone(netlist, net, patterns, bits, functions):
+    """A net's value over given leaf patterns"""
+    ones = (1 << bits) - 1
+    values = {}
+
+    def value(net):
+        if net in values:
+            return values[net]
+        if net == "1'b0":
+            return 0
+        if net == "1'b1":
+            return ones
+        if net in netlist.leaf_of:
+            result = patterns[netlist.leaf_of[net]]
+        else:
+            name, pin = netlist.driver[net]
+            cell, pins = netlist.instances[name]
+            expression = functions.setdefault((cell, pin), compile_function(netlist.output_function(name, pin)))
+            scope = {"ONES": ones}
+            for input_pin, input_net in pins.items():
+                if input_pin != pin and netlist.library[cell]["pins"].get(input_pin, ("", ""))[0] == "input":
+                    scope[input_pin] = value(input_net)
+            result = eval(expression, {}, scope) & ones
+        values[net] = result
+        return result
+
+    return value(net)
+
 
 def simulate(netlist, leaf_values, bits, functions):
     ones = (1 << bits) - 1
@@ -255,6 +294,47 @@ def simulate(netlist, leaf_values, bits, functions):
     return values
 
 
+# Proof of a candidate net by every pattern of its inputs
+
+def support(netlist, net, memo, limit):
+    """Leaves that a net depends on, or None beyond the limit"""
+    if net in memo:
+        return memo[net]
+    memo[net] = None
+    if net in netlist.leaf_of:
+        result = frozenset([netlist.leaf_of[net]])
+    elif net in netlist.driver and netlist.combinational(netlist.driver[net][0]):
+        name, pin = netlist.driver[net]
+        leaves = set()
+        result = None
+        for input_pin, input_net in netlist.instances[name][1].items():
+            if input_pin == pin or input_net in ("1'b0", "1'b1"):
+                continue
+            below = support(netlist, input_net, memo, limit)
+            if below is None:
+                break
+            leaves |= below
+            if len(leaves) > limit:
+                break
+        else:
+            result = frozenset(leaves)
+    else:
+        result = None
+    memo[net] = result
+    return result
+
+
+def exhaustive_patterns(leaves):
+    """One value a leaf, together every combination of the leaves"""
+    bits = 1 << len(leaves)
+    patterns = {}
+    for index, leaf in enumerate(leaves):
+        period = 2 << index
+        block = ((1 << (period // 2)) - 1) << (period // 2)
+        patterns[leaf] = block * (((1 << bits) - 1) // ((1 << period) - 1))
+    return patterns, bits
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
@@ -268,6 +348,8 @@ def main():
     parser.add_argument("--prefix", default="eco_mask")
     parser.add_argument("--max-loads", type=int, default=8, help="most loads of a layout net that a cone may take")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
+    parser.add_argument("--proof-inputs", type=int, default=18,
+                        help="most inputs of a net that is proved over every pattern before it is reused")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -316,9 +398,48 @@ def main():
         loads = tree_loads(old, net)
         if loads > args.max_loads:
             continue
-        if value not in by_value or loads < tree_loads(old, by_value[value]):
-            by_value[value] = net
-    summary = {"added": [], "reused": {}, "inverted": {}, "new_registers": new_registers, "changed": changed}
+        by_value.setdefault(value, []).append((loads, net))
+    for candidates in by_value.values():
+        candidates.sort()
+    new_support = {}
+    old_support = {}
+
+    # Standing gates by function and inputs, buffers looked through
+    by_structure = {}
+    for name, (cell, pins) in old.instances.items():
+        if not old.combinational(name) or is_buffer(old, name):
+            continue
+        outputs = [pin for pin in pins if library[cell]["pins"].get(pin, ("", ""))[0] == "output"]
+        if len(outputs) != 1:
+            continue
+        pin = outputs[0]
+        out_net = pins[pin]
+        if tree_loads(old, out_net) > args.max_loads:
+            continue
+        inputs = tuple(sorted((p, canonical(old, n)) for p, n in pins.items() if p != pin))
+        key = (library[cell]["pins"][pin][1], inputs)
+        if key not in by_structure or tree_loads(old, out_net) < tree_loads(old, by_structure[key]):
+            by_structure[key] = out_net
+
+    def proved(new_net, old_net, inverted):
+        """The two nets carry the same function, or its inverse, over every input pattern"""
+        leaves = support(new, new_net, new_support, args.proof_inputs)
+        if leaves is None or leaves != support(old, old_net, old_support, args.proof_inputs):
+            return False
+        patterns, bits = exhaustive_patterns(sorted(leaves))
+        new_value = simulate_cone(new, new_net, patterns, bits, functions)
+        old_value = simulate_cone(old, old_net, patterns, bits, functions)
+        return new_value == (old_value ^ ((1 << bits) - 1) if inverted else old_value)
+
+    def reusable(net, value, inverted):
+        key = value ^ ones if inverted else value
+        for loads, candidate in by_value.get(key, []):
+            if proved(net, candidate, inverted):
+                return candidate
+            summary["refused"].append([net, candidate])
+        return None
+    summary = {"added": [], "reused": {}, "inverted": {}, "refused": [], "structural": {}, "new_registers": new_registers,
+               "changed": changed}
     commands = []
     created = {}
     counter = [0]
@@ -350,26 +471,25 @@ def main():
             created[net] = old_net
             return old_net
         value = new_values[net]
-        if usable(value) and value in by_value:
-            created[net] = by_value[value]
-            summary["reused"][net] = by_value[value]
-            return by_value[value]
-        if usable(value) and value ^ ones in by_value:
+        match = reusable(net, value, False) if usable(value) else None
+        if match:
+            created[net] = match
+            summary["reused"][net] = match
+            return match
+        match = reusable(net, value, True) if usable(value) else None
+        if match:
             inst = fresh("cell")
             out_net = fresh("net")
             created[net] = out_net
             commands.append(f"eco_net {out_net}")
-            commands.append(f"eco_cell {inst} {args.inverter} {{Y {out_net} A {{{by_value[value ^ ones]}}}}}")
-            summary["added"].append({"instance": inst, "cell": args.inverter, "from": "inverse of " + by_value[value ^ ones]})
-            summary["inverted"][net] = by_value[value ^ ones]
+            commands.append(f"eco_cell {inst} {args.inverter} {{Y {out_net} A {{{match}}}}}")
+            summary["added"].append({"instance": inst, "cell": args.inverter, "from": "inverse of " + match})
+            summary["inverted"][net] = match
             return out_net
-        # Copy the driving gate
+        # Take a standing gate of the same function on the same inputs, which
+        # carries the same net by construction, else copy the driving gate
         name, pin = new.driver[net]
         cell, pins = new.instances[name]
-        inst = fresh("cell")
-        out_net = fresh("net")
-        created[net] = out_net
-        commands.append(f"eco_net {out_net}")
         connections = []
         for input_pin, input_net in pins.items():
             if input_pin == pin:
@@ -377,6 +497,16 @@ def main():
             if input_net in ("1'b0", "1'b1"):
                 sys.exit(f"patch: FAIL constant at {name}/{input_pin}")
             connections.append((input_pin, resolve(input_net)))
+        function = library[cell]["pins"][pin][1]
+        key = (function, tuple(sorted((p, canonical(old, n)) for p, n in connections)))
+        if key in by_structure:
+            created[net] = by_structure[key]
+            summary["structural"][net] = by_structure[key]
+            return by_structure[key]
+        inst = fresh("cell")
+        out_net = fresh("net")
+        created[net] = out_net
+        commands.append(f"eco_net {out_net}")
         commands.append(f"eco_cell {inst} {cell} {{{pin} {out_net} " +
                         " ".join(f"{p} {{{n}}}" for p, n in connections) + "}")
         summary["added"].append({"instance": inst, "cell": cell, "from": name})
@@ -402,7 +532,9 @@ def main():
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1)
     print(f"patch: {len(summary['added'])} gates added, {len(summary['reused'])} cone nets taken from the layout, "
-          f"{len(summary['inverted'])} through an inverter, "
+          f"{len(summary['inverted'])} through an inverter (each proved over all its input patterns), "
+          f"{len(summary['refused'])} candidates refused by the proof, "
+          f"{len(summary['structural'])} standing gates of the same function on the same inputs, "
           f"{len(new_registers)} registers added", flush=True)
 
 
