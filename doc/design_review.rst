@@ -417,12 +417,17 @@ specification and the plan alone.
        output timing.
    * - E11
      - A rare net matched by random patterns alone could wire an event to the
-       wrong net.
+       wrong net. It happened: the term "reset released and no mask write" of
+       five mask flops matched a reset net, since no random pattern made the
+       write decode true, and sign-off's equivalence check failed those five
+       flops.
      - high
-     - Nets that random patterns set fewer than 32 times in 2,048 are never
-       matched, the seed is fixed, and sign-off's equivalence check proves the
-       whole ECO netlist against the patched RTL's netlist.
-     - Sign-off equivalence of the ECO engine.
+     - Random patterns only propose candidates. A standing net is taken only
+       where it is proved equal, by a standing gate of the same function on the
+       same nets or over every pattern of at most 18 shared inputs. Sign-off's
+       equivalence check proves the whole ECO netlist against the patched RTL's
+       netlist.
+     - Sign-off equivalence and RTL checks of the ECO engine.
    * - E12
      - The eight-load rule would leave the mask flops no legal reset or data
        connection, and inverters on standing nets add load to held drivers.

@@ -731,13 +731,16 @@ and never writes. It runs these steps:
    do not. The step stops if a register of the layout is missing from the new
    netlist.
 #. Copy each cone from the new netlist into the database, gate by gate from the
-   register back. A cone net whose function over the registers and ports equals
-   that of a net in the layout (2,048 random patterns on both netlists) takes
-   that net, or its inverse through a new inverter, instead of more gates. A
-   layout net qualifies only if it drives at most eight loads through its
-   buffers, because the reset tree slowed down by 80 ps when the new logic
-   loaded its first stage in a trial. Register outputs and ports are taken as
-   they are, a port behind its own buffer.
+   register back. A cone net takes a standing net of the layout instead of
+   more gates where the two are proved equal: either a standing gate of the
+   same function reads the same nets (buffers looked through), or the two nets
+   depend on the same registers and ports, at most 18 of them, and agree on
+   every pattern of those. Random patterns (2,048 on both netlists) only
+   propose the candidates. A standing net may also be taken inverted, through a
+   new inverter. A layout net qualifies only if it drives at most eight loads
+   through its buffers, because the reset tree slowed down by 80 ps when the
+   new logic loaded its first stage in a trial. Register outputs and ports are
+   taken as they are, a port behind its own buffer.
 #. Remove the gates of the err register's old cone that nothing else reads.
 #. Lock every standing cell, lift the fill, place each new cell at the mean of
    the cells that it connects to, and legalize the new cells alone.

@@ -155,11 +155,12 @@ eco-handoff:
 # final netlists, with every run's end cycle and figures equal to release 1.1's
 ECO_CYCLES_REFERENCE := tests/cases/release_1.1_cycles.txt
 ECO_LOCKED_OUT := $(SIGNOFF_OUT)/eco-locked-bench
+ECO_LOCKED_JOBS ?= 8
 ECO_LOCKED_LOGS = $(addprefix --logs $(ECO_LOCKED_OUT)/,gatesim/final gatesim/synth bench)
 
 .PHONY: eco-locked-bench eco-locked-bench-test
 eco-locked-bench: $(ECO_SRC)/rtl.done
-	$(SIGNOFF) run signoff/sae_engine_eco_locked.toml -D build=$(BUILD) --only design,bench,gatesim -j 8 \
+	$(SIGNOFF) run signoff/sae_engine_eco_locked.toml -D build=$(BUILD) --only design,bench,gatesim -j $(ECO_LOCKED_JOBS) \
 	    --out $(ECO_LOCKED_OUT)
 	$(PYTHON) scripts/bench_cycles.py $(ECO_LOCKED_LOGS) --reference $(ECO_CYCLES_REFERENCE)
 

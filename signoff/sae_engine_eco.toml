@@ -59,7 +59,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 64
+max = 76
 
 [[goal]]
 figure = "nets_rerouted"
