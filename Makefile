@@ -215,7 +215,7 @@ signoff:
 	$(SIGNOFF) run signoff/sae_engine_eco.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_engine_eco || failed="$$failed sae_engine_eco"; \
 	$(MAKE) eco-handoff || failed="$$failed handoff"; \
 	$(MAKE) eco-checks || failed="$$failed checks"; \
-	$(MAKE) eco-locked-bench || failed="$$failed locked-bench"; \
+	$(MAKE) eco-locked-bench && $(MAKE) eco-locked-bench-test || failed="$$failed locked-bench"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -92,7 +92,7 @@ $(ECO_OUT)/final.def: $(ECO_OUT)/final.key
 	$(call run_layout_at,flow/common/final.tcl,final,$(ECO_OUT),BLOCK=sae_engine SDC_FILE=$(SDC_sae_engine) FINAL_STAGE=eco)
 
 # GDS, merged as the release's engine is
-ECO_GDS_INPUTS := $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_LEFS_sae_engine) $(GDS_MACROS_sae_engine)
+ECO_GDS_INPUTS = $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_LEFS_sae_engine) $(GDS_MACROS_sae_engine)
 
 $(ECO_OUT)/gds.key: $(ECO_OUT)/final.def FORCE
 	$(call stage_key,$(ECO_OUT)/final.def $(ECO_GDS_INPUTS) scripts/merge_gds.py,$(GDS_ALLOW_EMPTY_sae_engine))
@@ -154,7 +154,7 @@ eco-handoff:
 # Release 1.1's bench, unpatched, on the ECO engine's RTL, synthesized and
 # final netlists, with every run's end cycle and figures equal to release 1.1's
 ECO_CYCLES_REFERENCE := tests/cases/release_1.1_cycles.txt
-ECO_LOCKED_OUT := $(SIGNOFF_OUT)/eco-locked-bench
+ECO_LOCKED_OUT = $(SIGNOFF_OUT)/eco-locked-bench
 ECO_LOCKED_JOBS ?= 8
 ECO_LOCKED_LOGS = $(addprefix --logs $(ECO_LOCKED_OUT)/,gatesim/final gatesim/synth bench)
 
