@@ -182,12 +182,55 @@ block and the first weight beat. Address it to the engine's ID or broadcast it.
 Scan
 ----
 
-The engine has 56 scan chains of at most 1,179 flops: chains 3t to 3t+2 run
+The engine has 56 scan chains of at most 1,185 flops: chains 3t to 3t+2 run
 through tile t, and chains 48 to 55 through the spine. ``scan_en`` high selects
 shift and lets every clock gate pass the clock, so the chains run through the
 gated banks as through any other. Shift at 100 MHz. The scan flop of
 the kit has only an inverted output, so each chain inverts the data once per
 flop. ``make checks`` shifts a pattern through every chain of the final netlist.
+
+Release 1.2 and the error mask
+------------------------------
+
+Release 1.2 adds the write-only register ``ERR_MASK`` at address 0x02 (see the
+interface page). Each of its bits keeps one event class of the Errors table
+off ``err``, so that firmware can silence a known class on the shared error
+line while it looks for another. A masked event still takes its action. The
+engine has no port more, and with ``ERR_MASK`` at 0, its value after reset, it
+behaves as release 1.1 did: release 1.1's bench gives the same result and the
+same end cycle in each of its runs on release 1.2's RTL and netlists.
+
+Keep a copy of each engine's mask in firmware, since the register cannot be
+read back. Write it again after any reset of an engine, because reset clears
+it and an engine in reset ignores configuration words. A broadcast write
+reaches engine k three cycles after engine k-1, so the last of 64 engines
+takes it 191 cycles after the first. Masking bit 3 or 4 hides a stopped weight
+stream, which then shows only as ``wgt_ready`` held low.
+
+The change was made as an ECO on release 1.1's routed engine. The tile is
+unchanged, and so are the engine's outline, pins, pin order page, placement
+of every standing cell and clock tree, apart from six added flops. These
+views change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Change
+   * - ``sae_engine.gds``, ``sae_engine.v``, ``sae_engine_*.spef``
+     - The ECO's cells and wires
+   * - ``sae_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Written again from the ECO's layout. Pin capacitances are unchanged,
+       and arcs move with the rerouted wires.
+   * - Scan chains
+     - The six mask flops join one spine chain, which grows by six flops.
+       Patterns of release 1.1 no longer fit that chain. Reset the engine
+       after a scan test before it runs functionally, since the mask holds
+       shifted data.
+
+The abstract ``sae_engine.lef``, the constraints, the pin order page and
+every view of ``sae_tile`` are as in release 1.1.
 
 The typical-only SRAM model
 ---------------------------
