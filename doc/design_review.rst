@@ -387,8 +387,8 @@ specification and the plan alone.
      - Six new sinks on a leaf slow its 19 standing sinks, whose paths are
        held, so their hold could fail with no repair.
      - medium
-     - The flops join the two nearest leaves (four and two sinks), and hold at
-       every sink is timed by sign-off at FF.
+     - The flops join the nearest leaves (five on one, one on another), and
+       hold at every sink is timed by sign-off at FF.
      - Sign-off hold at FF; flat skew check.
    * - E8
      - The scan path into the new flops comes from a register on another leaf,
@@ -485,6 +485,6 @@ specification and the plan alone.
      - Placing each new cell at the mean of its connections can pull it far
        from the centre stage.
      - low
-     - Kept. The flops stand within 6 um of each other, and the other cells sit
-       next to the nets that they read (x = 92 to 195 um).
+     - Kept. The flops stand within 15 um of each other, and the other cells
+       sit next to the nets that they read (x = 85 to 248 um).
      - Close-up picture in ``runs/eco-01``.

@@ -766,35 +766,34 @@ rebuild of release 1.1 and are the ECO's goals in its sign-off configuration.
        reset with the err register from the spine's reset stage
    * - Clock
      - The nearest leaves of the free register tree:
-       ``clknet_leaf_133_clk_spine_head`` grows from 24 to 28 sinks and
-       ``clknet_leaf_134_clk_spine_head`` from 23 to 25. Each leaf's delay
+       ``clknet_leaf_113_clk_spine_head`` grows from 23 to 28 sinks and
+       ``clknet_leaf_141_clk_spine_head`` from 21 to 22. Each leaf's delay
        grows by a few ps, well inside the 100 ps skew cap (44.2 ps flat in
        release 1.1). Hold into every sink of both leaves is timed at FF by
        sign-off.
    * - Place of the new cells
      - Free sites of the spine near the chain's centre stage and the err
-       register. The flops stand within 6 um of each other at about x = 176 to
-       182 um, y = 147 to 151 um, and the other new cells between x = 92 and
-       195 um, y = 110 and 152 um, next to the nets that they read.
+       register. The flops stand at about x = 159 to 174 um, y = 137 to 145 um,
+       and the other new cells between x = 85 and 248 um, y = 110 and 151 um,
+       next to the nets that they read.
    * - Scan
-     - After ``u_chain.act_out_data[138]``, the nearest register on the free
+     - After ``u_block_stage.rf_wr_data[53]``, the nearest register on the free
        tree with one scan successor, through one buffer. That chain grows by
        six flops, under the cap of 2,000.
    * - Cells added
-     - 62: 49 gates of the new netlist (11 of them inverters that take a
-       standing net inverted), 6 flops, the scan buffer, and 6 cells of the
-       repair (4 buffers, and 2 gates that replace one copied gate). Goal at
-       most 64.
+     - 70: 63 gates of the new netlist (27 inverters, 10 of them taking a
+       standing net inverted), 6 flops and the scan buffer. The repair added
+       none. Goal at most 76, which leaves room for six hold buffers.
    * - Cells removed
      - 6 gates of the err register's old cone
    * - Cells moved or resized
      - None. Goal 0 moved.
    * - Fill
-     - 82 fill and decap cells under the new cells are removed and 156 smaller
+     - 104 fill and decap cells under the new cells are removed and 153 smaller
        ones fill the gaps. The frozen check does not count fill.
    * - Nets rerouted
-     - 111 nets change pins. The router also rips up neighbours, up to about
-       900 nets in all. Goal at most 1,000.
+     - 153 nets change pins. The router also rips up neighbours, 732 nets in
+       all. Goal at most 1,000.
    * - Timing
      - No new exception. The new logic's worst path runs from ``engine_id``
        through the configuration decode and the mask to the err register.
