@@ -16,6 +16,23 @@ sae_engine,setup_slack_ns,0.02888
 sae_engine,synth_cells,42148
 sae_engine,timed_endpoints,64858
 sae_engine,wire_length_um,1.9808e+06
+sae_engine_eco,bench_cycles,3552
+sae_engine_eco,bench_job_switch_extra,7
+sae_engine_eco,bench_job_switch_gap,7
+sae_engine_eco,bench_nnz_per_cycle,29.41
+sae_engine_eco,bench_window_release_margin,15
+sae_engine_eco,cell_area_um2,10160.9
+sae_engine_eco,core_area_um2,47673.1
+sae_engine_eco,die_area_um2,126509
+sae_engine_eco,excepted_endpoints,0
+sae_engine_eco,exceptions,1
+sae_engine_eco,hold_slack_ns,0.009331
+sae_engine_eco,period_ns,1
+sae_engine_eco,power_mw,109.869
+sae_engine_eco,setup_slack_ns,0.027592
+sae_engine_eco,synth_cells,42104
+sae_engine_eco,timed_endpoints,64882
+sae_engine_eco,wire_length_um,1.98289e+06
 sae_tile,bench_cycles,3552
 sae_tile,bench_job_switch_extra,7
 sae_tile,bench_job_switch_gap,7
