@@ -347,8 +347,10 @@ specification and the plan alone.
      - medium
      - Kept, since a write must act where ``ERR_CLEAR`` acts. The path is timed
        with the other input paths under the ``engine_id`` budget and is the
-       new logic's worst path. Sign-off slack is in ``runs/eco-01``.
-     - Sign-off timing of the ECO engine at SS, TT and FF.
+       new logic's worst path: +14.6 ps in the flow's extraction and +16.7 ps
+       in flat timing at SS, where it is the engine's worst path (sign-off's
+       worst setup stays +27.6 ps, on release 1.1's paths).
+     - Sign-off timing of the ECO engine at SS, TT and FF; flat timing.
    * - E3
      - Events 3 and 4 stop the stream. Reported as a level, a cleared mask bit
        would raise ``err``; reported once, a masked event hides a stopped
@@ -389,7 +391,8 @@ specification and the plan alone.
      - medium
      - The flops join the nearest leaves (five on one, one on another), and
        hold at every sink is timed by sign-off at FF.
-     - Sign-off hold at FF; flat skew check.
+     - Sign-off hold at FF (+9.3 ps, as in release 1.1); flat skew 44.3 ps
+       at SS.
    * - E8
      - The scan path into the new flops comes from a register on another leaf,
        with a buffer count fixed before hold is known.

@@ -224,7 +224,8 @@ views change:
      - Written again from the ECO's layout. Pin capacitances are unchanged,
        and arcs move with the rerouted wires.
    * - Scan chains
-     - The six mask flops join one spine chain, which grows by six flops.
+     - The six mask flops join spine chain 51, which grows from 1,179 to
+       1,185 flops.
        Patterns of release 1.1 no longer fit that chain. Reset the engine
        after a scan test before it runs functionally, since the mask holds
        shifted data.

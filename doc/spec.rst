@@ -778,8 +778,8 @@ rebuild of release 1.1 and are the ECO's goals in its sign-off configuration.
        next to the nets that they read.
    * - Scan
      - After ``u_block_stage.rf_wr_data[53]``, the nearest register on the free
-       tree with one scan successor, through one buffer. That chain grows by
-       six flops, under the cap of 2,000.
+       tree with one scan successor, through one buffer. That is chain 51,
+       which grows from 1,179 to 1,185 flops, under the cap of 2,000.
    * - Cells added
      - 70: 63 gates of the new netlist (27 inverters, 10 of them taking a
        standing net inverted), 6 flops and the scan buffer. The repair added

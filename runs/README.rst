@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. Setup slack is at SS with
 5% derates and 30 ps of uncertainty, hold at FF. Placement figures use ideal
 clocks. Area is the standard-cell area of the level, macros excluded. tile-02,
-tile-04, engine-07, tile-05 and engine-08 were made in clean build folders; the runs between them
+tile-04, engine-07, tile-05, engine-08 and eco-01 were made in clean build folders; the runs between them
 took over the stages whose input keys had not changed from the build before
 them, as each record says. Setup and hold of the routed runs are sign-off's.
 
@@ -180,6 +180,22 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - 0
      - 0
      - 10,154 um2, 80,213 cells
+   * - eco-01 trials
+     - functional ECO on engine-08
+     - -183.3 to +14.6 (flow)
+     - down to -604.9
+     - not timed
+     - 0
+     - 0
+     - random-pattern reuse failed sign-off's equivalence on five flops
+   * - eco-01
+     - functional ECO on engine-08
+     - +27.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,161 um2, 80,277 cells (70 added, 6 removed)
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.
