@@ -1,13 +1,8 @@
-# Release 1.2: the error-mask ECO on release 1.1's routed engine
-#
-# Release 1.1's RTL and bench stay as they are. The patches in this folder are
-# applied to copies in $(ECO_SRC), the patched RTL is synthesized into
-# $(ECO_OUT)/synth.v, and the ECO stage copies the changed registers' fan-in
-# cones from that netlist into release 1.1's final engine database
-# ($(BUILD)/sae_engine/final.odb), which it never writes.
+# Release 1.2's error-mask ECO
 
 ECO_SRC := $(BUILD)/eco
 ECO_OUT := $(BUILD)/sae_engine_eco
+# The ECO reads release 1.1's final engine and never writes it
 ECO_BASE := $(BUILD)/sae_engine
 
 ECO_RTL_NAMES := $(notdir $(RTL_sae_engine))
