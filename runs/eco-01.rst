@@ -175,3 +175,13 @@ of the new logic (bit 2 of the inverted mask stuck at 0) and caught it, seed 2
 drew none there. Both met the bars and left survivors in release 1.1's logic (seed 2: a lane-take bit of the dispatcher's second count; seed 3:
 the dispatcher's job-offset compare in ``gate_open`` and a lane's stall in its
 L2 value), which have no better test yet.
+
+Release
+-------
+
+On the same build, ``signoff run signoff/sae_tile.toml -D build=build -j 8
+--release`` and then ``signoff run signoff/sae_engine_eco.toml -D build=build
+-j 8 --release``, both from commit ``5803a51`` (the checkout of ``b396fb7``
+with the record above), ended ``SIGNOFF PASS sae_tile: 28 passed`` in 7
+minutes and ``SIGNOFF PASS sae_engine_eco: 31 passed`` in 34 minutes
+(``reports/sae_*_release_1.2.txt``). It is release 1.2.
