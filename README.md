@@ -59,14 +59,14 @@ report excerpts and the title comment of the ECO's make include.
 
 | Figure | Release 1.1 (engine-08) | Release 1.2 (eco-01) |
 |---|---|---|
-| Cells added, removed, moved, resized (frozen check) | | 70, 6, 0, 0 (plan 70, goal at most 76 added, 0 moved) |
-| Nets rerouted | | 732 (goal at most 1,000) |
+| Cells added, removed, moved, resized (frozen check) | not an ECO | 70, 6, 0, 0 (plan 70, goal at most 76 added, 0 moved) |
+| Nets rerouted | not an ECO | 732 (goal at most 1,000) |
 | Placed cells at the engine level, registers | 80,213, 9,426 | 80,277, 9,432 |
 | Setup at SS, hold at FF (sign-off) | +28.9 ps, +9.3 ps | +27.6 ps, +9.3 ps |
 | Workload power at SS, sign-off's `power_mw` (at most 116 mW) | 109.8 mW | 109.9 mW |
 | Clock latency at SS, skew, slew at TT (sign-off) | 387 ps, 40.1 ps, 28.2 ps | 388 ps, 40.2 ps, 28.2 ps |
 | Static IR drop, VDD | 1.02% | 1.02% |
-| Release 1.1's bench on the ECO engine | | passes on RTL, synthesized and final netlists; end cycle and figures of all 108 runs equal to release 1.1's |
+| Release 1.1's bench on the ECO engine | the reference | passes on RTL, synthesized and final netlists; end cycle and figures of all 108 runs equal to release 1.1's |
 
 Every release 1.1 target holds on the ECO engine, none relaxed:
 
@@ -101,6 +101,11 @@ Open items and known weaknesses:
   nets that they read, and 732 nets were rerouted, most of them neighbours that
   the router ripped up. The frozen check does not compare wires; sign-off and
   the flat checks time the result.
+- The mask cases run inside the bench's `test=errors` run, because sign-off
+  takes at most twelve runs and release 1.1's bench has twelve.
+- Flat setup across both levels fell from +21.3 to +16.7 ps at SS. The new
+  worst path runs from `engine_id` through the configuration decode and the
+  mask bypass to the err register.
 - The release 1.1 items below still stand.
 
 Release 1.1's own status follows, as it was; its figures come from engine-08
@@ -201,8 +206,8 @@ command's function checks with mutants at both levels and on the ECO engine's
 patched RTL and bench, takes the tile through placement with its own checks
 and an equivalence proof, runs the early constraint checks of both levels, and
 places the engine and holds it to the floorplan targets. On a clean clone of
-commit `b396fb7`, with an empty `HOME`, it took 11 minutes 58 seconds on 15
-cores, beside a clean rebuild that shared the machine.
+commit `1c5f5b4`, with an empty `HOME`, it took 12 minutes 16 seconds on 15
+cores.
 
 `make signoff` builds release 1.2 from the sources: the tile and release 1.1's
 engine from RTL to GDS, the ECO on that engine (`make eco-engine`), the
