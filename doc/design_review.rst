@@ -483,7 +483,8 @@ specification and the plan alone.
      - medium
      - The cone copy stops if any register of the layout is missing from the
        new netlist.
-     - ECO stage (none missing).
+     - ECO stage (none missing); ``make eco-patch-test`` shows the stop on a
+       netlist with a register renamed.
    * - E20
      - Placing each new cell at the mean of its connections can pull it far
        from the centre stage.

@@ -165,3 +165,15 @@ eco-locked-bench-test:
 	sed '0,/end=3609/s//end=3608/' $(ECO_CYCLES_REFERENCE) > $(ECO_CHECKS)/cases/cycles_moved.txt
 	! $(PYTHON) scripts/bench_cycles.py $(ECO_LOCKED_LOGS) --reference $(ECO_CHECKS)/cases/cycles_moved.txt
 	@echo "eco-locked-bench-test: the moved cycle fails"
+
+# The cone copy on a new netlist that lost a register of the layout, which it
+# must refuse
+.PHONY: eco-patch-test
+eco-patch-test:
+	@mkdir -p $(ECO_CHECKS)/cases
+	sed 's/u_chain\.ctrl_enable\$$_DFFE_PP_/u_chain.ctrl_renamed$$_DFFE_PP_/' $(ECO_OUT)/synth.v > $(ECO_CHECKS)/cases/synth_lost.v
+	! $(PYTHON) eco/patch_netlist.py --new $(ECO_CHECKS)/cases/synth_lost.v --old $(ECO_BASE)/final.v \
+	    $(addprefix --liberty ,$(ECO_LIBS)) $(addprefix --macro-lef ,$(ECO_MACRO_LEFS)) \
+	    --changed '$(ECO_CHANGED)' --flop-cell $(ECO_FLOP) --tcl $(ECO_CHECKS)/cases/lost.tcl \
+	    --summary $(ECO_CHECKS)/cases/lost.json
+	@echo "eco-patch-test: the lost register stops the cone copy"
