@@ -53,7 +53,9 @@ release 1.2. On that build, `signoff run --release` from commit `5803a51` gave
 `SIGNOFF PASS sae_tile: 28 passed` (7 minutes) and `SIGNOFF PASS sae_engine_eco:
 31 passed` (34 minutes), with nothing open
 (`runs/reports/sae_*_release_1.2.txt`). Later commits change only documents,
-report excerpts and the title comment of the ECO's make include.
+report excerpts, and the ECO's make include (its title comment, and
+`make eco-patch-test`, which shows the cone copy stopping on a netlist that
+lost a register).
 `signoff/pending` is empty. Figures below come from that clean rebuild
 (`runs/eco-01`).
 
@@ -235,6 +237,7 @@ a fresh clone.
 | `make eco-checks eco-handoff` | the project's checks and the hand-off folder on the ECO engine |
 | `make eco-locked-bench` | release 1.1's own bench on the ECO engine's RTL and netlists, every run's end cycle against release 1.1's |
 | `make eco-picture` | the routed ECO engine by unit, and a close-up of the ECO's cells |
+| `make eco-locked-bench-test eco-patch-test` | the cycle comparison and the cone copy on inputs that they must refuse |
 | `make handoff` | the hand-off folder, `build/handoff`, from the routed layouts |
 | `make pin-order` | `doc/pin_order.rst` from the engine's final layout |
 | `make checks` | scan shift, reset, lane choice, gating (lockstep with release 1.0, gate activity), flat timing, clock, Liberty, two-engine and layout checks, on release 1.1's engine |
