@@ -157,3 +157,16 @@ define run_views_at
 	        $(LAYPNR) -exit flow/$(BLOCK)/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 endef
+
+# Input slacks of the layout in folder $(1), stage $(2), over the slew axes
+# of its stock models in $(1)/views/stock, one corner a session
+define run_model_sweep_at
+	for corner in SS TT FF; do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    echo "sweep: $$corner of $(1)"; \
+	    RESULTS_DIR=$(abspath $(1)) VIEW_STAGE=$(2) CORNER=$$corner SDC_NO_DRIVERS=1 \
+	    MODEL_AXES=$(abspath $(1))/views/stock/axes_$$lower.txt \
+	    MODEL_SLACKS=$(abspath $(1))/views/stock/slacks_$$lower.csv \
+	        $(LAYPNR) -exit scripts/model_sweep.tcl > $(1)/logs/sweep_$$corner.log 2>&1 || exit 1; \
+	done
+endef
