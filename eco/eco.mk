@@ -100,10 +100,31 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/gds.key
 
 # Abstract and timing views from the routed ECO database
 $(ECO_OUT)/views.key: $(ECO_OUT)/eco.odb FORCE
-	$(call stage_key,$< $(SDC_sae_engine) $(ECO_STAGE_INPUTS) flow/sae_engine/views.tcl,eco)
+	$(call stage_key,$< $(SDC_sae_engine) $(ECO_STAGE_INPUTS) flow/sae_engine/views.tcl \
+	    scripts/model_sweep.tcl scripts/model_slew.py,eco)
+
+# Retime the data-slew axis of every input check of the stock models. The
+# model writer keeps the wire from each pin to its first cell at its zero-slew
+# delay, while the timer slows that wire as the input slew grows (4 ps at
+# 40 ps on the weight stream). Each column now comes from the timer at that
+# slew on the same extraction; the clock-slew rows stay the writer's.
+ECO_MODEL_CORNERS := ss tt ff
 
 $(ECO_OUT)/views/sae_engine.lef: $(ECO_OUT)/views.key
 	$(call run_views_at,$(ECO_OUT),eco)
+	rm -rf $(ECO_OUT)/views/stock
+	mkdir -p $(ECO_OUT)/views/stock
+	for corner in $(ECO_MODEL_CORNERS); do \
+	    mv $(ECO_OUT)/views/sae_engine_$$corner.lib $(ECO_OUT)/views/stock/ || exit 1; \
+	    $(PYTHON) scripts/model_slew.py axes --lib $(ECO_OUT)/views/stock/sae_engine_$$corner.lib \
+	        --out $(ECO_OUT)/views/stock/axes_$$corner.txt || exit 1; \
+	done
+	$(call run_model_sweep_at,$(ECO_OUT),eco)
+	for corner in $(ECO_MODEL_CORNERS); do \
+	    $(PYTHON) scripts/model_slew.py apply --lib $(ECO_OUT)/views/stock/sae_engine_$$corner.lib \
+	        --slacks $(ECO_OUT)/views/stock/slacks_$$corner.csv \
+	        --out $(ECO_OUT)/views/sae_engine_$$corner.lib || exit 1; \
+	done
 
 eco-gds: $(ECO_OUT)/final.gds
 eco-views: $(ECO_OUT)/views/sae_engine.lef
@@ -177,3 +198,36 @@ eco-patch-test:
 	    --changed '$(ECO_CHANGED)' --flop-cell $(ECO_FLOP) --tcl $(ECO_CHECKS)/cases/lost.tcl \
 	    --summary $(ECO_CHECKS)/cases/lost.json
 	@echo "eco-patch-test: the lost register stops the cone copy"
+
+# Worst error of each arc class of the stock and the retimed engine models,
+# both against the flat arcs that eco-checks timed
+ECO_MODEL_REPORTS := $(ECO_CHECKS)/reports
+ECO_MODEL_MODES := func shift
+
+.PHONY: eco-model-report eco-model-test
+eco-model-report:
+	@for corner in SS TT FF; do for mode in $(ECO_MODEL_MODES); do \
+	    test -s $(ECO_MODEL_REPORTS)/engine_liberty_$$mode-$$corner.csv \
+	        || { echo "models: FAIL no $(ECO_MODEL_REPORTS)/engine_liberty_$$mode-$$corner.csv"; exit 1; }; \
+	done; done
+	for corner in ss tt ff; do for mode in $(ECO_MODEL_MODES); do \
+	    upper=$$(echo $$corner | tr a-z A-Z); \
+	    $(PYTHON) scripts/check_liberty.py --lib $(ECO_OUT)/views/stock/sae_engine_$$corner.lib --cell sae_engine \
+	        --pin-load --arcs $(ECO_MODEL_REPORTS)/engine_arcs_$$mode-$$upper.csv \
+	        --report $(ECO_MODEL_REPORTS)/stock_liberty_$$mode-$$upper.csv | tail -n 1; \
+	done; done
+	$(PYTHON) scripts/liberty_worst.py $(foreach corner,SS TT FF,--corner $(corner) \
+	    $(ECO_MODEL_REPORTS)/stock_liberty_func-$(corner).csv,$(ECO_MODEL_REPORTS)/stock_liberty_shift-$(corner).csv \
+	    $(ECO_MODEL_REPORTS)/engine_liberty_func-$(corner).csv,$(ECO_MODEL_REPORTS)/engine_liberty_shift-$(corner).csv) \
+	    --out $(ECO_MODEL_REPORTS)/model_errors.csv
+
+# The retiming on slacks that lack one input, which it must refuse
+eco-model-test:
+	@mkdir -p $(ECO_CHECKS)/cases
+	grep -v '^40\.0,wgt_data\[257\],' $(ECO_OUT)/views/stock/slacks_ss.csv > $(ECO_CHECKS)/cases/slacks_lost.csv
+	! $(PYTHON) scripts/model_slew.py apply --lib $(ECO_OUT)/views/stock/sae_engine_ss.lib \
+	    --slacks $(ECO_CHECKS)/cases/slacks_lost.csv --out $(ECO_CHECKS)/cases/sae_engine_ss_lost.lib \
+	    2> $(ECO_CHECKS)/cases/slacks_lost.txt
+	grep -F 'FAIL wgt_data[257]' $(ECO_CHECKS)/cases/slacks_lost.txt
+	test ! -e $(ECO_CHECKS)/cases/sae_engine_ss_lost.lib
+	@echo "eco-model-test: the missing slack stops the retiming"
