@@ -1,0 +1,556 @@
+Release notes
+=============
+
+Every release of Olathe-SAE is one commit that records the figures of a clean
+rebuild: a clean clone of an earlier commit, with ``build/`` linked to an empty
+folder, built by ``make signoff SIGNOFF_FLAGS=--record`` and then passed by
+``signoff run --release`` on that build. To rebuild a release, check out its
+commit and run ``make signoff`` there. The README gives the current release and
+its targets. This page keeps each release's status, figures and open items as
+they stood when it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 18 22 28
+
+   * - Release
+     - Commit
+     - Clean rebuild of
+     - Runs
+     - Change
+   * - 1.2
+     - ``5803a51``
+     - ``b396fb7``
+     - eco-01
+     - Error-mask register ``ERR_MASK``, a functional ECO on release 1.1's
+       routed engine
+   * - 1.1
+     - ``1869ae0``
+     - ``620af99``
+     - tile-05, engine-08, power-02
+     - Clock gating of the quiet register banks and a group bus split into a
+       west and an east copy
+   * - 1.0
+     - ``649b2da`` (documents end at ``23bc7f2``)
+     - ``b21a09f``
+     - tile-04, engine-07
+     - First release of the tile and the engine
+
+Release 1.2
+-----------
+
+Release 1.2 adds the error-mask register ``ERR_MASK`` (address 0x02, see the
+interface page) as a functional ECO on release 1.1's routed engine. A masked
+event takes its action but does not raise ``err``, so that firmware can keep
+one event class off the shared error line of 64 engines while it looks for
+another. The tile does not change, and the engine keeps release 1.1's ports,
+pins, pin order, outline, placement of every standing cell and clock tree. The
+specification's Error mask ECO section holds the plan, and ``runs/eco-01`` the
+run.
+
+Release 1.1's RTL, models, constraints, design files and flow scripts are
+locked, and ``make`` still builds release 1.1's tile and engine from them. The
+ECO's patches, scripts and make rules stand in ``eco/``: ``make eco-engine``
+applies the RTL and bench patches to copies in ``build/eco``, synthesizes the
+patched RTL, copies the changed registers' input cones into release 1.1's final
+database, and writes the ECO engine to ``build/sae_engine_eco``. Its sign-off
+configuration, ``signoff/sae_engine_eco.toml``, includes the locked limits,
+uses the patched bench and netlist, and holds a frozen table against release
+1.1's final layout.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``b396fb7``,
+with ``build/`` linked to an empty folder, built the tile and release 1.1's
+engine from the locked sources, ran the ECO, and gave
+``SIGNOFF PASS sae_tile: 27 passed`` and
+``SIGNOFF PASS sae_engine_eco: 30 passed``, built the hand-off folder from the
+ECO engine and passed every project check on it, in 59 minutes. The rebuilt
+release 1.1 engine's final DEF is identical byte for byte to release 1.1's
+clean rebuild. Its record is commit ``5803a51``, which is release 1.2. On that
+build, ``signoff run --release`` from commit ``5803a51`` gave
+``SIGNOFF PASS sae_tile: 28 passed`` (7 minutes) and
+``SIGNOFF PASS sae_engine_eco: 31 passed`` (34 minutes), with nothing open
+(``runs/reports/sae_*_release_1.2.txt``). Later commits change only documents,
+report excerpts, and the ECO's make include (its title comment, and
+``make eco-patch-test``, which shows the cone copy stopping on a netlist that
+lost a register). ``signoff/pending`` is empty. Figures below come from that
+clean rebuild (``runs/eco-01``).
+
+Release 1.2 stays buildable: check out commit ``5803a51`` and run
+``make signoff`` there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Release 1.1 (engine-08)
+     - Release 1.2 (eco-01)
+   * - Cells added, removed, moved, resized (frozen check)
+     - not an ECO
+     - 70, 6, 0, 0 (plan 70, goal at most 76 added, 0 moved)
+   * - Nets rerouted
+     - not an ECO
+     - 732 (goal at most 1,000)
+   * - Placed cells at the engine level, registers
+     - 80,213, 9,426
+     - 80,277, 9,432
+   * - Setup at SS, hold at FF (sign-off)
+     - +28.9 ps, +9.3 ps
+     - +27.6 ps, +9.3 ps
+   * - Workload power at SS, sign-off's ``power_mw`` (at most 116 mW)
+     - 109.8 mW
+     - 109.9 mW
+   * - Clock latency at SS, skew, slew at TT (sign-off)
+     - 387 ps, 40.1 ps, 28.2 ps
+     - 388 ps, 40.2 ps, 28.2 ps
+   * - Static IR drop, VDD
+     - 1.02%
+     - 1.02%
+   * - Release 1.1's bench on the ECO engine
+     - the reference
+     - passes on RTL, synthesized and final netlists; end cycle and figures of
+       all 108 runs equal to release 1.1's
+
+Every release 1.1 target holds on the ECO engine, none relaxed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 36 18
+
+   * - Target
+     - Limit
+     - Measured on eco-01
+     - Run
+   * - Sustained workload
+     - at least 28 nonzeros per cycle
+     - 29.41
+     - bench ``test=workload``
+   * - Workload cycles, job-switch gap, window release margin
+     - as release 1.1
+     - 3,552, 7, 15, as in release 1.1
+     - bench, ``make eco-locked-bench``
+   * - Behaviour at the ports with ``ERR_MASK`` at 0
+     - as release 1.1
+     - no difference in any cycle of the 12 runs of release 1.1's bench
+     - ``make eco-checks`` (lockstep with release 1.1's RTL)
+   * - Tile sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks (unchanged tile)
+     - ``runs/tile-05``, eco-01
+   * - Engine sign-off
+     - SIGNOFF PASS in both modes at every corner
+     - SIGNOFF PASS, 30 checks; met in both modes at SS, TT and FF
+     - eco-01
+   * - Engine static IR drop
+     - 1.5%
+     - 1.02% (estimate, placeholder SRAMs)
+     - eco-01
+   * - Engine clock slew at TT
+     - 60 ps
+     - 28.2 ps
+     - eco-01
+   * - Engine DRC
+     - no judged marker
+     - none
+     - eco-01
+   * - Flat setup and hold across both levels
+     - 0 ps
+     - SS +16.7 ps setup (``engine_id[1]`` to the err register, release 1.1:
+       +21.3), +24.2 ps hold; FF +7.0 ps hold; both modes
+     - ``make eco-checks``
+   * - Flat clock insertion and skew at SS
+     - 595 ps, 100 ps
+     - 438.6 ps, 44.3 ps
+     - ``make eco-checks``
+   * - Liberty against extracted timing, tile and engine (flat, both modes)
+     - 5 ps or 3%
+     - tile within 0.3 ps; engine worst 4.0 ps at SS, TT and FF (weight-stream
+       setup at 40 ps slew)
+     - ``make eco-checks``
+   * - Two engines abutted, timed from the models
+     - 0 ps
+     - setup +255.9 ps at SS, hold +194.4 ps at FF; within 5.8 ps of flat
+       timing
+     - ``make eco-checks``
+   * - SLVT share
+     - at most 28%
+     - 2.3% of all cells (engine level 3.4%)
+     - ``make eco-checks``
+   * - Scan chains
+     - at most 2,000 flops
+     - 56 chains of 1,132 to 1,185 flops, shifted end to end
+     - ``make eco-checks``
+   * - Channels, M7 reservation, east and west pin match
+     - 12 um, one M7 track in three free, equal pins
+     - 4.1 um, no shape on a reserved track, 259 pairs
+     - ``make eco-checks``
+   * - Engine outline, pins, pin-order page
+     - as release 1.1
+     - unchanged (frozen check, ``make eco-handoff``)
+     - eco-01
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - 100% and 100% (ECO engine, patched bench)
+     - eco-01, CI
+
+Open items and known weaknesses:
+
+- The mutants check draws few mutants in the new logic (one in the default
+  draw, one in the seed-3 probe, both caught). The seed-2 and seed-3 probes
+  left survivors in release 1.1's logic (the dispatcher's second count and its
+  job-offset compare, a lane's stall in its L2 value), which have no better
+  test yet.
+- The ECO's gates spread over x = 85 to 248 um of the spine, next to the event
+  nets that they read, and 732 nets were rerouted, most of them neighbours that
+  the router ripped up. The frozen check does not compare wires; sign-off and
+  the flat checks time the result.
+- The mask cases run inside the bench's ``test=errors`` run, because sign-off
+  takes at most twelve runs and release 1.1's bench has twelve.
+- Flat setup across both levels fell from +21.3 to +16.7 ps at SS. The new
+  worst path runs from ``engine_id`` through the configuration decode and the
+  mask bypass to the err register.
+- The release 1.1 items below still stand.
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power and keeps every target of release 1.0. It gates the
+tile's FIFO entries and result registers and the engine's collection slots and
+skid tails, and splits the group bus into a west and an east copy, each loaded
+only for the slots of its half (the specification's Clock gating section, and
+``runs/power-01`` for the reason). Behaviour at the ports is unchanged: every
+bench run drives release 1.0's RTL beside the new engine and compares every
+port in every cycle.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``620af99``,
+with ``build/`` linked to an empty folder, built both levels from RTL in 50
+minutes, gave ``SIGNOFF PASS sae_tile: 27 passed`` (tile-05) and
+``SIGNOFF PASS sae_engine: 29 passed`` (engine-08), built the hand-off folder
+and passed every project check. Its record is commit ``1869ae0``, and the
+release runs on that build passed (below the table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Workload power at SS, sign-off's ``power_mw`` (goal at most 116 mW)
+     - 136.7 mW
+     - 109.8 mW (-19.7%)
+   * - Workload power at SS, the project's breakdown (no SRAM adder)
+     - 130.6 mW
+     - 103.0 mW (-21.2%)
+   * - Tile power on the tile's own workload
+     - 4.17 mW
+     - 3.07 mW
+
+Figures come from the clean rebuild of commit ``620af99``, its sign-off runs
+and the project's checks on it (``runs/engine-08``, ``runs/tile-05``,
+``runs/power-02``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 36 18
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Sustained workload
+     - at least 28 nonzeros per cycle
+     - 29.41 (release 1.0: 29.41)
+     - bench ``test=workload``
+   * - Job-switch gap, window release margin, workload cycles
+     - as release 1.0
+     - 7, 15 and 3,552 cycles, as in release 1.0
+     - bench, ``runs/power-02``
+   * - Behaviour at the ports against release 1.0
+     - no difference
+     - none in any cycle of the 12 bench runs
+     - ``make checks`` (gating)
+   * - Chain pass-through latency
+     - 3 cycles
+     - 3, checked on every word
+     - every bench run
+   * - Tile sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks
+     - ``runs/tile-05``
+   * - Tile setup at SS, hold at FF
+     - 0 ps
+     - +57.1 ps, +6.1 ps
+     - ``runs/tile-05``
+   * - Tile static IR drop
+     - 1.5%
+     - 0.43%
+     - ``runs/tile-05``
+   * - Tile utilization at placement
+     - 58% within 3 points
+     - 55.2% (60.1% routed)
+     - ``runs/tile-05``, ``make checks``
+   * - Engine sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+     - ``runs/engine-08``
+   * - Engine setup at SS, hold at FF (sign-off)
+     - 0 ps
+     - +28.9 ps, +9.3 ps; met in both modes at SS, TT and FF
+     - ``runs/engine-08``
+   * - Engine static IR drop
+     - 1.5%
+     - 1.02% (VDD), an estimate: the SRAMs are the kit's placeholder register
+       files, whose power is their Liberty's plus the 2 mW that the limits add
+     - ``runs/engine-08``
+   * - Engine clock (sign-off)
+     - 60 ps slew at TT
+     - 28.2 ps; latency 387 ps at SS, skew 40.1 ps
+     - ``runs/engine-08``
+   * - Engine DRC
+     - no judged marker
+     - none in the 264 windows drawn
+     - ``runs/engine-08``
+   * - Flat setup and hold across both levels
+     - 0 ps
+     - SS +21.3 ps setup, +24.2 ps hold; FF +7.0 ps hold
+     - ``make checks``
+   * - Flat clock insertion and skew at SS
+     - 595 ps, 100 ps
+     - 437.8 ps, 44.2 ps
+     - ``make checks``
+   * - Liberty against extracted timing, tile
+     - 5 ps or 3%
+     - within 0.3 ps at SS, TT and FF
+     - ``make checks``
+   * - Liberty against extracted timing, engine (flat, both modes)
+     - 5 ps or 3%
+     - worst 4.0 ps at SS, TT and FF (weight-stream setup at 40 ps slew)
+     - ``make checks``
+   * - Two engines abutted, timed from the models
+     - 0 ps
+     - setup +256.5 ps at SS, hold +194.2 ps at FF; within 5.8 ps of flat
+       timing
+     - ``make checks``
+   * - SLVT share
+     - at most 28%
+     - 2.3% of all cells
+     - ``make checks``
+   * - Scan chains
+     - at most 2,000 flops
+     - 56 chains, longest 1,179, shifted end to end through the gated banks
+     - ``make checks``
+   * - Engine outline and pins
+     - as release 1.0
+     - 435.456 x 290.520 um, pin-order page unchanged
+     - ``runs/engine-08``, ``make checks``
+   * - Channels between tiles
+     - at most 12 um
+     - 4.1 um
+     - ``make checks``
+   * - M7 reservation, east and west pin match
+     - one M7 track in three free, equal pins
+     - no shape on a reserved track, 259 pairs match
+     - ``make checks``
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - engine 100% and 100%, tile 100% and 100%
+     - record runs of engine-08 and tile-05, CI
+
+Release 1.1 is commit ``1869ae0``. On the clean rebuild's build,
+``signoff run --release`` from that commit gave
+``SIGNOFF PASS sae_tile: 28 passed`` (8 minutes) and
+``SIGNOFF PASS sae_engine: 30 passed`` (33 minutes), with nothing open; later
+commits change only documents, report excerpts, the power scripts and the CI
+floorplan check, which now holds the placed tile within 3 points of 58% as the
+specification and ``make checks`` do, where it held 2
+(``runs/reports/sae_*_release_1.1.txt``). ``signoff/pending`` is empty.
+
+Release 1.1 stays buildable: check out commit ``1869ae0`` and run
+``make signoff`` there.
+
+Open items and known weaknesses:
+
+- The tile's utilization at placement is 55.2%, 0.2 points inside the target's
+  tolerance. The outline is frozen at release 1.0's, and the gated tile's cells
+  take 5% less area.
+- The block stage stays on the free clock. Gated, its write bus reached the far
+  tiles 51 ps late and its FIFO words were clocked 100 ps after the other spine
+  registers. Gating it with a compact placement of the FIFO would save about
+  1.7 mW and was not tried.
+- The group bus payload loads in every cycle in which its slot waits, so its
+  gates pass in 47% of workload cycles. Each half's copy still reaches all
+  eight of its tiles; copies for each tile column would not fit over the tiles.
+- The engine's models read the weight stream's setup 4.0 ps optimistic at a
+  40 ps input slew, inside the 5 ps bar but close to it.
+- The SRAMs are the kit's typical-only placeholders, so paths through them,
+  power and drop are estimates.
+- The lane-choice monitor and the gating checks run only in ``make checks``,
+  since sign-off's bench takes no bind. Sign-off's mutant check catches
+  lane-choice mutants through timing alone, and a mutant that keeps a gate
+  always open changes no port, so the bench cannot see it; the gating activity
+  check fails such a gate on the workload.
+- The gating checks run on RTL. Gate enables are timed by sign-off and the flat
+  check, and chains through gated banks are shifted on the netlists, but no
+  gate-level simulation of the workload checks the gated banks' contents.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``649b2da``, and both levels are signed off from one
+clean rebuild. ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+commit ``b21a09f``, with ``build/`` linked to an empty folder, built both
+levels from RTL, gave SIGNOFF PASS for the tile (tile-04) and the engine
+(engine-07), built the hand-off folder and passed every project check. Its
+sign-off runs inherited the flow's free ``scan_en`` from make, so on that build
+the figures were recorded again by whole runs started outside make (commit
+``d03ebb6``, which fixes the Makefile), and ``signoff run --release`` then
+passed at both levels (``SIGNOFF PASS sae_tile: 28 passed``,
+``SIGNOFF PASS sae_engine: 30 passed``; later commits change only documents and
+report excerpts). ``signoff/pending`` is empty, and ``make checks`` from commit
+``37f0a45``, which adds the two-engine and lane-choice checks and changes no
+flow file, passes on that build.
+
+The RTL is frozen at commit ``14149ba``. A later RTL change needs a reason from
+a report, a review or a failing test. CI holds both levels to 90% of lines and
+branches, and both are at 100%.
+
+Release 1.0 stays buildable: check out commit ``649b2da`` (its documents end at
+``23bc7f2``) and run ``make signoff`` there.
+
+The picture of release 1.0's placed engine is
+``doc/images/sae_engine_placed.png``.
+
+Figures come from the clean rebuild (build of commit ``b21a09f``), its sign-off
+runs and the project's checks on it. Runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 36 18
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Sustained workload
+     - at least 28 nonzeros per cycle
+     - 29.41
+     - bench ``test=workload``
+   * - Job-switch gap at the result port
+     - stated in the specification
+     - 7 cycles
+     - bench ``test=timing``
+   * - Chain pass-through latency
+     - 3 cycles
+     - 3, checked on every word
+     - every bench run
+   * - Tile sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS: 26 checks in ``make signoff``, 27 in the record run, 28 in
+       the release run
+     - ``runs/tile-04``
+   * - Tile setup at SS, hold at FF
+     - 0 ps
+     - +49.6 ps, +5.7 ps
+     - ``runs/tile-04``
+   * - Tile static IR drop
+     - 1.5%
+     - 0.50%
+     - ``runs/tile-04``
+   * - Tile utilization at placement
+     - 58% within 3 points
+     - 58.2% (61.2% routed)
+     - ``runs/tile-04``, ``make checks``
+   * - Engine sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS: 28 checks in ``make signoff``, 29 in the record run, 30 in
+       the release run
+     - ``runs/engine-07``
+   * - Engine setup at SS, hold at FF (sign-off)
+     - 0 ps
+     - +18.5 ps, +7.5 ps; met in both modes at SS, TT and FF
+     - ``runs/engine-07``
+   * - Engine static IR drop
+     - 1.5%
+     - 1.15% (VDD), 1.00% (VSS), an estimate: the SRAMs are the kit's
+       placeholder register files, drawn as black boxes, whose power is their
+       Liberty's plus the 2 mW that the limits add
+     - ``runs/engine-07``
+   * - Engine clock slew at TT (sign-off)
+     - 60 ps
+     - 32.1 ps; latency 407 ps at SS (303 ps at TT), skew 44.1 ps at SS
+     - ``runs/engine-07``
+   * - Engine power on the workload at SS
+     - not bounded
+     - 136.7 mW, an estimate for the same reason
+     - ``runs/engine-07``
+   * - Engine DRC coverage
+     - no judged marker
+     - no judged marker in five draws of 264 of the 1,320 windows (the whole
+       run's and seeds 2 to 5)
+     - ``runs/engine-07``
+   * - Flat setup and hold across both levels
+     - 0 ps
+     - SS +2.1 ps setup, +22.3 ps hold; FF +7.0 ps hold
+     - ``make checks``
+   * - Flat clock insertion and skew at SS
+     - 595 ps, 100 ps
+     - 471.4 ps, 64.3 ps
+     - ``make checks``
+   * - Liberty against extracted timing, tile
+     - 5 ps or 3%
+     - within 0.3 ps at SS, TT and FF
+     - ``make checks``
+   * - Liberty against extracted timing, engine (flat, both modes)
+     - 5 ps or 3%
+     - worst 4.0 ps at SS, TT and FF (weight-stream setup at 40 ps slew)
+     - ``make checks``
+   * - Two engines abutted, timed from the models
+     - 0 ps
+     - setup +235.4 ps at SS, hold +192.6 ps at FF; within 6.4 ps of flat
+       timing
+     - ``make checks``
+   * - SLVT share
+     - at most 28%
+     - 4.3% of all cells
+     - ``make checks``
+   * - Scan chains
+     - at most 2,000 flops
+     - 56 chains, longest 1,132, shifted end to end
+     - ``make checks``
+   * - Engine outline
+     - 3:2, width a multiple of 1.728 um, at most 126,600 um2
+     - 435.456 x 290.520 um (1.499), 126,509 um2
+     - ``runs/engine-07``, ``make checks``
+   * - Channels between tiles
+     - at most 12 um
+     - 4.1 um
+     - ``make checks``
+   * - M7 reservation, east and west pin match
+     - one M7 track in three free, equal pins
+     - no shape on a reserved track, 259 pairs match
+     - ``make checks``
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - engine 100% and 100%, tile 100% and 100%
+     - record runs of engine-07 and tile-04, CI
+
+Open items and known weaknesses:
+
+- The flat setup slack across both levels is thin (+2.1 ps at SS, on the chain
+  outputs). The flat check counts the port budgets from the mean arrival over
+  every flop, the tiles' included, which lies earlier than the engine-level
+  mean that sign-off uses.
+- The engine's models read the weight stream's setup 4.0 ps optimistic at a
+  40 ps input slew, inside the 5 ps bar but close to it.
+- The flow's own extraction reads less wire capacitance than sign-off's on some
+  nets (up to 4.1 ps of setup on the near-critical input paths). The ECO
+  repairs setup to 15 ps to cover it.
+- The ``wgt_valid`` enable reaches the 512 capture registers of the
+  dispatcher's tail word through hold buffers, and the ECO gives three of them
+  one buffer of later clock.
+- The SRAMs are the kit's typical-only placeholders, so paths through them,
+  power and drop are estimates.
+- The lane-choice monitor runs only in ``make checks``, since sign-off's bench
+  takes no bind. Sign-off's mutant check still catches lane-choice mutants
+  through timing alone.
