@@ -116,6 +116,115 @@ travels the same wire back), 450 ps on the result port, and 400 ps on
 ``engine_id`` and ``err``, each counted from the mean clock arrival at the
 engine's registers. In scan shift (100 MHz) every port has 4 ns.
 
+The hand-off folder holds these budgets for the models in
+``sae_engine_model_func.sdc`` and ``sae_engine_model_shift.sdc``. Set the Tcl
+variable ``sae_engine_corner`` to ``SS``, ``TT`` or ``FF``, then read the model
+of that corner and the file of the mode, and time with a propagated clock. The
+file stops with an error if the variable is unset or names another corner. It
+holds the clock, the uncertainty, the derates, the case analysis of
+``scan_en``, the drivers and loads given under Pins, and every port budget.
+
+The register that the budgets count from, the one nearest the mean clock
+arrival, is inside the engine, so the files add its arrival at the corner to
+each budget. Setup budgets take its late arrival and hold budgets its early
+one, both with the derates, at inputs and outputs alike. This is how sign-off
+times the netlist, and it removes no clock reconvergence pessimism between
+that register and the others. The arrivals are read from the routed engine
+with its hand-off parasitics, a session per corner. On release 1.2's layout
+(eco-01) they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Late arrival (setup)
+     - Early arrival (hold)
+   * - SS
+     - 410.02 ps
+     - 353.62 ps
+   * - TT
+     - 302.70 ps
+     - 263.22 ps
+   * - FF
+     - 241.35 ps
+     - 211.49 ps
+
+``make handoff-model-check`` times one engine from the hand-off models with
+these files, in both modes at SS and FF, and compares the worst setup and hold
+slack of each port group with those of a sign-off run on the extracted netlist
+(``HANDOFF_SIGNOFF``, by default the ECO engine's run of ``make signoff``). A
+group fails outside 5 ps or 3% of sign-off. ``make handoff-model-check-test``
+shows the check failing on a ``wgt_ready`` budget moved by 20 ps. On release
+1.2's layout, with the retimed models of models-01 against the release's
+sign-off run, the functional mode reads (models / sign-off, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Port group
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - Chain inputs
+     - 286.4 / 289.5
+     - 78.1 / 75.0
+     - 421.7 / 421.4
+     - 36.3 / 35.3
+   * - Chain outputs
+     - 102.9 / 114.1
+     - 249.3 / 239.8
+     - 297.0 / 307.4
+     - 141.7 / 137.3
+   * - Weight inputs
+     - 22.6 / 29.1
+     - 67.0 / 70.7
+     - 186.0 / 188.9
+     - 35.1 / 35.3
+   * - ``wgt_ready``
+     - 190.8 / 194.3
+     - 187.8 / 180.2
+     - 300.3 / 303.1
+     - 97.3 / 94.3
+   * - ``res_ready``
+     - 27.4 / 34.5
+     - 76.5 / 93.4
+     - 232.3 / 236.5
+     - 35.3 / 41.7
+   * - Result outputs
+     - 125.6 / 134.9
+     - 135.7 / 127.8
+     - 281.0 / 283.3
+     - 69.7 / 66.2
+   * - ``rst_n``, ``engine_id``, ``scan_in``
+     - 9.6 / 27.6
+     - 78.6 / 80.0
+     - 248.1 / 255.5
+     - 38.6 / 37.3
+   * - ``err``, ``scan_out``
+     - 132.4 / 135.3
+     - 160.7 / 153.4
+     - 322.5 / 323.3
+     - 83.0 / 79.0
+
+Shift gives the same hold slacks, and setup slacks 5.40 to 5.55 ns larger (the
+longer period less the larger budgets) with the same differences. The check
+fails on 18 of its 64 comparisons, 15 of them at SS, so the models do not yet
+meet the bar against sign-off. The models and these files come from the layout
+tool's extraction, and sign-off extracts the layout again with its own
+extractor from the same rules. Its long wires come out faster. The path from
+the register of ``act_out_data[13]`` to its pin, for example, is 26 ps shorter
+in sign-off at SS. The extracted netlist, timed with sign-off's parasitics and
+with files written the same way from them in place of the engine's own
+constraints, meets sign-off within 2.1 ps in every group of the functional
+mode at SS and FF, except the hold of the weight inputs at SS and of
+``res_ready`` at both corners. Sign-off's facts hold only the worst
+path of each endpoint, and most endpoints of these inputs have a worse hold
+path from a register, so the facts read the worst hold path from ``res_ready``
+11.2 ps too high at SS.
+
 Two engines that abut pass a chain word from one's east register to the next
 one's west register, so this path is the only timing arc between engines.
 ``make checks`` places two engines from the abstract, checks that all 259 chain
