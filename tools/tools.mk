@@ -158,15 +158,14 @@ define run_views_at
 	done
 endef
 
-# Input slacks of the layout in folder $(1), stage $(2), over the slew axes
-# of its stock models in $(1)/views/stock, one corner a session
-define run_model_sweep_at
+# Engine views of the layout in folder $(1), stage $(2), on the extraction
+# $(3): the stock model, the abstract and the input slacks over the model's
+# slew axes, one corner a session
+define run_engine_views_at
+	@mkdir -p $(1)/logs $(1)/views
 	for corner in SS TT FF; do \
-	    lower=$$(echo $$corner | tr A-Z a-z); \
-	    echo "sweep: $$corner of $(1)"; \
-	    RESULTS_DIR=$(abspath $(1)) VIEW_STAGE=$(2) CORNER=$$corner SDC_NO_DRIVERS=1 \
-	    MODEL_AXES=$(abspath $(1))/views/stock/axes_$$lower.txt \
-	    MODEL_SLACKS=$(abspath $(1))/views/stock/slacks_$$lower.csv \
-	        $(LAYPNR) -exit scripts/model_sweep.tcl > $(1)/logs/sweep_$$corner.log 2>&1 || exit 1; \
+	    echo "views: $$corner of $(1)"; \
+	    RESULTS_DIR=$(abspath $(1)) VIEW_STAGE=$(2) CORNER=$$corner SDC_NO_DRIVERS=1 MODEL_SPEF=$(abspath $(3)) \
+	        $(LAYPNR) -exit scripts/engine_views.tcl > $(1)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 endef
