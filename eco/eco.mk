@@ -99,27 +99,24 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/gds.key
 	    --out $@ 2>&1 | tee $(ECO_OUT)/logs/gds.log
 
 # Abstract and timing views from the routed ECO database
-$(ECO_OUT)/views.key: $(ECO_OUT)/eco.odb FORCE
-	$(call stage_key,$< $(SDC_sae_engine) $(ECO_STAGE_INPUTS) flow/sae_engine/views.tcl \
-	    scripts/model_sweep.tcl scripts/model_slew.py,eco)
+$(ECO_OUT)/views.key: $(ECO_OUT)/eco.odb $(ECO_OUT)/final.def FORCE
+	$(call stage_key,$< $(ECO_OUT)/final.def $(SDC_sae_engine) $(ECO_STAGE_INPUTS) scripts/engine_views.tcl \
+	    scripts/export_layout.tcl scripts/model_slew.py,eco)
 
-# Retime the data-slew axis of every input check of the stock models. The
-# model writer keeps the wire from each pin to its first cell at its zero-slew
-# delay, while the timer slows that wire as the input slew grows (4 ps at
-# 40 ps on the weight stream). Each column now comes from the timer at that
-# slew on the same extraction; the clock-slew rows stay the writer's.
+# Write the models on sign-off's extraction, and retime the data-slew axis of
+# every input check. The layout tool's own extractor gives about 8% more
+# capacitance than sign-off's. Its model writer also keeps the wire from each
+# pin to its first cell at its zero-slew delay, while the timer slows that
+# wire as the input slew grows (4 ps at 40 ps on the weight stream). Each
+# column now comes from the timer at that slew on the same extraction; the
+# clock-slew rows stay the writer's.
 ECO_MODEL_CORNERS := ss tt ff
+ECO_PARASITICS := $(ECO_OUT)/parasitics
 
 $(ECO_OUT)/views/sae_engine.lef: $(ECO_OUT)/views.key
-	$(call run_views_at,$(ECO_OUT),eco)
-	rm -rf $(ECO_OUT)/views/stock
-	mkdir -p $(ECO_OUT)/views/stock
-	for corner in $(ECO_MODEL_CORNERS); do \
-	    mv $(ECO_OUT)/views/sae_engine_$$corner.lib $(ECO_OUT)/views/stock/ || exit 1; \
-	    $(PYTHON) scripts/model_slew.py axes --lib $(ECO_OUT)/views/stock/sae_engine_$$corner.lib \
-	        --out $(ECO_OUT)/views/stock/axes_$$corner.txt || exit 1; \
-	done
-	$(call run_model_sweep_at,$(ECO_OUT),eco)
+	rm -rf $(ECO_OUT)/views $(ECO_PARASITICS)
+	$(call run_extraction,$(ECO_OUT)/final.def,eco_parasitics,$(ECO_PARASITICS),$(ECO_MACRO_LEFS))
+	$(call run_engine_views_at,$(ECO_OUT),eco,$(ECO_PARASITICS)/parasitics.spef)
 	for corner in $(ECO_MODEL_CORNERS); do \
 	    $(PYTHON) scripts/model_slew.py apply --lib $(ECO_OUT)/views/stock/sae_engine_$$corner.lib \
 	        --slacks $(ECO_OUT)/views/stock/slacks_$$corner.csv \
@@ -210,11 +207,17 @@ eco-model-report:
 	    test -s $(ECO_MODEL_REPORTS)/engine_liberty_$$mode-$$corner.csv \
 	        || { echo "models: FAIL no $(ECO_MODEL_REPORTS)/engine_liberty_$$mode-$$corner.csv"; exit 1; }; \
 	done; done
+	# The stock models may miss the bar: their verdict is reported, and only a
+	# missing report stops the target
 	for corner in ss tt ff; do for mode in $(ECO_MODEL_MODES); do \
 	    upper=$$(echo $$corner | tr a-z A-Z); \
+	    report=$(ECO_MODEL_REPORTS)/stock_liberty_$$mode-$$upper.csv; \
+	    rm -f $$report; \
 	    $(PYTHON) scripts/check_liberty.py --lib $(ECO_OUT)/views/stock/sae_engine_$$corner.lib --cell sae_engine \
 	        --pin-load --arcs $(ECO_MODEL_REPORTS)/engine_arcs_$$mode-$$upper.csv \
-	        --report $(ECO_MODEL_REPORTS)/stock_liberty_$$mode-$$upper.csv | tail -n 1; \
+	        --report $$report > $$report.txt 2>&1; \
+	    echo "stock model, $$mode $$upper: $$(tail -n 1 $$report.txt)"; \
+	    test -s $$report || { echo "models: FAIL no $$report"; exit 1; }; \
 	done; done
 	$(PYTHON) scripts/liberty_worst.py $(foreach corner,SS TT FF,--corner $(corner) \
 	    $(ECO_MODEL_REPORTS)/stock_liberty_func-$(corner).csv,$(ECO_MODEL_REPORTS)/stock_liberty_shift-$(corner).csv \

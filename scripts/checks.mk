@@ -60,15 +60,29 @@ $(ENGINE_NETLIST): FORCE
 	    LAYOUT_DEF=$(ENGINE_FINAL_DEF) EXPORT_DIR=$(@D) EXPORT_KIND=netlist \
 	    MACRO_LEFS="$(TILE_VIEWS)/sae_tile.lef $(SRAM_LEF)")
 
+# Extract with OpenROAD's extractor, as sign-off does. The layout tool's own
+# extractor gives the engine's nets about 8% more capacitance, which put the
+# engine's port paths up to 26 ps away from sign-off's at SS.
+OPENROAD ?= openroad
+
+define run_extraction
+	@mkdir -p $(3)
+	@echo "session: extraction of $(1) ($(2))"
+	LAYOUT_DEF=$(1) EXPORT_DIR=$(3) EXPORT_KIND=parasitics MACRO_LEFS="$(4)" \
+	    timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -threads 4 scripts/export_layout.tcl 2>&1 \
+	    | tee $(3)/$(2).log | { grep --line-buffered -E '^(export|Error|ERROR)' || true; }
+	@test -s $(3)/parasitics.spef || { echo "export: FAIL no parasitics from $(1)"; exit 1; }
+endef
+
 $(TILE_SPEF): FORCE
 	@test -f $(TILE_FINAL_DEF) || { echo "check: FAIL no tile layout $(TILE_FINAL_DEF)"; exit 1; }
-	$(call run_check_session,scripts/export_layout.tcl,export_tile_parasitics,\
-	    LAYOUT_DEF=$(TILE_FINAL_DEF) EXPORT_DIR=$(@D) EXPORT_KIND=parasitics)
+	rm -f $@
+	$(call run_extraction,$(TILE_FINAL_DEF),export_tile_parasitics,$(@D),)
 
 $(ENGINE_SPEF): FORCE
 	@test -f $(ENGINE_FINAL_DEF) || { echo "check: FAIL no engine layout $(ENGINE_FINAL_DEF)"; exit 1; }
-	$(call run_check_session,scripts/export_layout.tcl,export_engine_parasitics,\
-	    LAYOUT_DEF=$(ENGINE_FINAL_DEF) EXPORT_DIR=$(@D) EXPORT_KIND=parasitics MACRO_LEFS="$(TILE_VIEWS)/sae_tile.lef $(SRAM_LEF)")
+	rm -f $@
+	$(call run_extraction,$(ENGINE_FINAL_DEF),export_engine_parasitics,$(@D),$(TILE_VIEWS)/sae_tile.lef $(SRAM_LEF))
 
 # Cell models renamed for the flavours in use. The L clock gate comes from
 # sim/, because the kit models only the R one.

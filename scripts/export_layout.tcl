@@ -35,9 +35,10 @@ if {$kind eq "netlist"} {
     # Give the cuts the platform's resistances in ohms, which the technology
     # LEF lacks, or the extractor guesses them from their size (27.7 against 17.2
     # ohms on V1 to V3) and the tile's high-fanout input nets come out 9 ps slow.
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $out_dir/parasitics.spef.tmp
     file rename -force $out_dir/parasitics.spef.tmp $out_dir/parasitics.spef

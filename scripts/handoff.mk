@@ -39,6 +39,14 @@ handoff:
 	    HANDOFF_LEVEL=sae_engine HANDOFF_DB=$(HANDOFF_ENGINE)/final.odb HANDOFF_OUT=$(HANDOFF_DIR))
 	$(call run_check_session,scripts/handoff_level.tcl,handoff_sae_tile,\
 	    HANDOFF_LEVEL=sae_tile HANDOFF_DB=$(HANDOFF_TILE)/final.odb HANDOFF_OUT=$(HANDOFF_DIR))
+	@# The kit has one set of extraction rules, and sign-off extracts ASAP7 with
+	@# it at SS, TT and FF, so each level's three files hold the same extraction
+	$(call run_extraction,$(HANDOFF_ENGINE)/final.def,extract_sae_engine,$(HANDOFF_WORK)/sae_engine,\
+	    $(HANDOFF_TILE)/views/sae_tile.lef $(SRAM_LEF))
+	$(call run_extraction,$(HANDOFF_TILE)/final.def,extract_sae_tile,$(HANDOFF_WORK)/sae_tile,)
+	for level in sae_engine sae_tile; do for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_WORK)/$$level/parasitics.spef $(HANDOFF_DIR)/$${level}_$$corner.spef || exit 1; \
+	done; done
 	$(call run_check_session,scripts/handoff_sdc.tcl,handoff_func,\
 	    HANDOFF_MODE=func HANDOFF_DB=$(HANDOFF_ENGINE)/final.odb HANDOFF_TILE_VIEWS=$(HANDOFF_TILE)/views \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/sae_engine HANDOFF_SDC=$(HANDOFF_DIR)/sae_engine_func.sdc)

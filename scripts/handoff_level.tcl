@@ -23,23 +23,3 @@ file mkdir $out_dir
 write_verilog -remove_cells {*FILLER* DECAP* TAPCELL*} $out_dir/$level.v.tmp
 file rename -force $out_dir/$level.v.tmp $out_dir/$level.v
 puts "export: $level netlist $out_dir/$level.v"
-
-# Extract once for every corner
-# The kit's rules file holds a single model (DensityModel 0), and sign-off
-# extracts ASAP7 with that one set at SS, TT and FF, so the three SPEF files
-# are the same extraction written under each corner's name.
-# Give the cuts the platform's resistances in ohms, which the technology LEF
-# lacks, or the extractor guesses them from their size. The flat checks
-# extract the same way.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $rcx_rules
-
-# Write each corner's parasitics
-foreach corner {ss tt ff} {
-    set spef $out_dir/${level}_$corner.spef
-    write_spef $spef.tmp
-    file rename -force $spef.tmp $spef
-    puts "export: $level parasitics $spef"
-}

@@ -1,17 +1,39 @@
-# Input slacks of a block over its model's slew axes
+# Engine views on sign-off's extraction
 
 source [file dirname [file dirname [file normalize [info script]]]]/flow/common/setup.tcl
 source $flow_dir/$block/setup.tcl
 set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "eco"}]
-set axes_file $::env(MODEL_AXES)
-set slacks_file $::env(MODEL_SLACKS)
+set parasitics $::env(MODEL_SPEF)
+set stock_dir $results/views/stock
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+foreach path [list $results/$view_stage.odb $parasitics] {
+    if {![file exists $path]} {
+        error "views: no $path"
+    }
+}
 
-# Open the routed stage on its extracted wires, as the views are written
+# Open the routed stage on the extracted wires, then the constraints
+read_db $results/$view_stage.odb
+source $rc_script
+read_spef $parasitics
 set ::clock_tree_built 1
-open_stage $view_stage extracted
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+report_parasitic_annotation
 
-# Read each input's slew axis
+# Write the stock model of the corner, and the abstract with the slow corner
+file mkdir $stock_dir
+set view_name ${block}_[string tolower $corner]
+write_timing_model -library_name $view_name -cell_name $block $stock_dir/$view_name.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $results/views/$block.lef
+}
+puts "views: $view_name written from $view_stage on $parasitics"
+
+# Read each input's slew axis from the stock model
+set axes_file $stock_dir/axes_[string tolower $corner].txt
+exec $python [file dirname [file normalize [info script]]]/model_slew.py axes \
+    --lib $stock_dir/$view_name.lib --out $axes_file >@ stdout 2>@ stderr
 set axes [dict create]
 set handle [open $axes_file]
 while {[gets $handle line] >= 0} {
@@ -22,17 +44,17 @@ close $handle
 set points [llength [lindex [dict values $axes] 0]]
 dict for {name axis} $axes {
     if {[llength $axis] != $points} {
-        error "sweep: $name has [llength $axis] slew points, not $points"
+        error "views: $name has [llength $axis] slew points, not $points"
     }
     if {[get_ports -quiet $name] eq ""} {
-        error "sweep: no port $name"
+        error "views: no port $name"
     }
 }
-puts "sweep: $corner, [dict size $axes] inputs, $points slew points"
 
 # Time every input at each point of its own axis
 # Each input's slack depends on its own slew only, so one pass serves all
 # inputs at the same point of their axes.
+set slacks_file $stock_dir/slacks_[string tolower $corner].csv
 set channel [open $slacks_file.tmp w]
 puts $channel "slew,port,max_rise,max_fall,min_rise,min_fall"
 for {set point 0} {$point < $points} {incr point} {
@@ -47,8 +69,7 @@ for {set point 0} {$point < $points} {incr point} {
         }
         puts $channel [join $row ,]
     }
-    puts "sweep: point $point done"
 }
 close $channel
 file rename -force $slacks_file.tmp $slacks_file
-puts "sweep: wrote $slacks_file"
+puts "views: [dict size $axes] inputs timed at $points slews each, $slacks_file"
