@@ -200,11 +200,12 @@ ci-early:
 	$(SIGNOFF) run signoff/sae_tile.toml --early $(BUILD)/sae_tile/place.def -j 8 --out $(SIGNOFF_OUT)/ci-tile-early
 	$(SIGNOFF) run signoff/sae_engine.toml --early $(BUILD)/sae_engine/synth.v -j 8 --out $(SIGNOFF_OUT)/ci-engine-early
 
-# Whole sign-off of release 1.2: the tile and release 1.1's engine from RTL to
-# GDS, the error-mask ECO on that engine, the sign-off command on the tile and
-# the ECO engine, the hand-off folder from the ECO engine, then the project's
-# own checks on it. A failure of one step doesn't stop the next, and the
-# target fails at the end if any step failed.
+# Whole sign-off of release 1.2.1: the tile and release 1.1's engine from RTL
+# to GDS, the error-mask ECO on that engine with its models, the sign-off
+# command on the tile and the ECO engine, the hand-off folder from the ECO
+# engine, the models' constraints against the sign-off run, then the
+# project's own checks on it. A failure of one step doesn't stop the next, and
+# the target fails at the end if any step failed.
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -214,7 +215,9 @@ signoff:
 	$(MAKE) eco-engine || failed="$$failed eco-layout"; \
 	$(SIGNOFF) run signoff/sae_engine_eco.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_engine_eco || failed="$$failed sae_engine_eco"; \
 	$(MAKE) eco-handoff || failed="$$failed handoff"; \
+	$(MAKE) handoff-model-check && $(MAKE) handoff-model-check-test || failed="$$failed model-constraints"; \
 	$(MAKE) eco-checks || failed="$$failed checks"; \
+	$(MAKE) eco-model-report && $(MAKE) eco-model-test || failed="$$failed models"; \
 	$(MAKE) eco-locked-bench && $(MAKE) eco-locked-bench-test || failed="$$failed locked-bench"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
