@@ -27,16 +27,22 @@ missing or empty.
      - The abstract: pins, obstructions on every layer that the engine uses,
        and the M9 supply straps as pins.
    * - ``sae_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Timing models at each corner, written one corner a session.
+     - Timing models at each corner, written one corner a session on the same
+       extraction as the parasitics, with every input check timed at each
+       point of its slew axis.
    * - ``sae_engine.v``, ``sae_tile.v``
      - The scan-inserted netlists of the engine and the tile, without fillers,
        decaps and taps.
    * - ``sae_engine_ss.spef`` (and TT, FF), ``sae_tile_ss.spef`` (and TT, FF)
-     - Parasitics of each level. The kit has one set of extraction rules, so
-       the three corners hold the same extraction.
+     - Parasitics of each level, extracted as sign-off extracts them. The kit
+       has one set of extraction rules, so the three corners hold the same
+       extraction.
    * - ``sae_engine_func.sdc``, ``sae_engine_shift.sdc``
      - The engine's constraints in each mode, as sign-off applies them, with
-       ``scan_en`` held by case analysis.
+       ``scan_en`` held by case analysis, for the netlist.
+   * - ``sae_engine_model_func.sdc``, ``sae_engine_model_shift.sdc``
+     - The same budgets against the ``clk`` pin, for the Liberty models alone
+       (see Timing from the models).
    * - ``pin_order.rst``
      - The pin order page, written from the final layout after its pins were
        checked against the abstract.
@@ -48,9 +54,9 @@ engine and the tile now gate their quiet register banks. The engine burns
 136.7 mW in release 1.0, so a row of 64 engines draws about 7.0 W in place of
 8.7 W.
 
-The SDC files name the engine's own register that serves as the reference of its
-port budgets, so you can use them only with the engine's netlist, not with its
-Liberty models.
+The netlist's SDC files name the engine's own register that serves as the
+reference of its port budgets, so you can use them only with the engine's
+netlist. Time the Liberty models with the model SDC files.
 
 Abutment
 --------
