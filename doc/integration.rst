@@ -136,8 +136,9 @@ each budget. Setup budgets take its late arrival and hold budgets its early
 one, both with the derates, at inputs and outputs alike. This is how sign-off
 times the netlist, and it removes no clock reconvergence pessimism between
 that register and the others. The arrivals are read from the routed engine
-with its hand-off parasitics, a session per corner. On release 1.2's layout
-(eco-01) they are:
+with its hand-off parasitics, a session per corner. On the ECO engine of this
+build, whose layout is identical to that of the release 1.2 clean rebuild,
+they are:
 
 .. list-table::
    :header-rows: 1
@@ -147,23 +148,35 @@ with its hand-off parasitics, a session per corner. On release 1.2's layout
      - Late arrival (setup)
      - Early arrival (hold)
    * - SS
-     - 410.02 ps
-     - 353.62 ps
+     - 413.30 ps
+     - 361.96 ps
    * - TT
-     - 302.70 ps
-     - 263.22 ps
+     - 308.10 ps
+     - 267.81 ps
    * - FF
-     - 241.35 ps
-     - 211.49 ps
+     - 247.05 ps
+     - 215.34 ps
+
+Sign-off picks another register at the same mean arrival. At SS its arrivals
+are 413.23 ps and 362.06 ps, within 0.1 ps of those above.
 
 ``make handoff-model-check`` times one engine from the hand-off models with
 these files, in both modes at SS and FF, and compares the worst setup and hold
-slack of each port group with those of a sign-off run on the extracted netlist
-(``HANDOFF_SIGNOFF``, by default the ECO engine's run of ``make signoff``). A
-group fails outside 5 ps or 3% of sign-off. ``make handoff-model-check-test``
-shows the check failing on a ``wgt_ready`` budget moved by 20 ps. On release
-1.2's layout, with the retimed models of models-01 against the release's
-sign-off run, the functional mode reads (models / sign-off, ps):
+slack of each port group with sign-off's timing of the extracted netlist
+(``HANDOFF_SIGNOFF``, by default the ECO engine's run of ``make signoff``).
+Sign-off's facts list only the worst path of each endpoint, so the check
+times the routed engine again, a session per mode and corner, with sign-off's
+own parasitics, libraries and constraints, and takes each port's worst slack
+from that session. The session must first reproduce every line of sign-off's
+facts that starts or ends at a port within 0.5 ps, and a group fails outside
+5 ps or 3% of that timing. ``make handoff-model-check-test`` shows the check
+failing on a ``wgt_ready`` budget moved by 20 ps and on a copy of sign-off's
+facts with one port line moved by 20 ps.
+
+Against the sign-off run of the release 1.2 clean rebuild, the session
+reproduces all 3,683 port lines at SS and 3,999 at FF of the functional mode
+within 0.001 ps, and 4,032 and 3,999 lines of scan shift the same way. The
+functional mode reads (models / sign-off, ps):
 
 .. list-table::
    :header-rows: 1
@@ -175,61 +188,67 @@ sign-off run, the functional mode reads (models / sign-off, ps):
      - FF setup
      - FF hold
    * - Chain inputs
-     - 286.4 / 289.5
-     - 78.1 / 75.0
-     - 421.7 / 421.4
-     - 36.3 / 35.3
+     - 292.5 / 289.5
+     - 70.8 / 75.0
+     - 422.8 / 421.4
+     - 30.5 / 35.3
    * - Chain outputs
-     - 102.9 / 114.1
-     - 249.3 / 239.8
-     - 297.0 / 307.4
-     - 141.7 / 137.3
+     - 109.0 / 114.1
+     - 243.4 / 239.8
+     - 304.4 / 307.4
+     - 141.6 / 137.3
    * - Weight inputs
-     - 22.6 / 29.1
-     - 67.0 / 70.7
-     - 186.0 / 188.9
-     - 35.1 / 35.3
+     - 26.8 / 29.1
+     - 66.1 / 69.4
+     - 184.8 / 188.9
+     - 33.9 / 35.3
    * - ``wgt_ready``
-     - 190.8 / 194.3
-     - 187.8 / 180.2
-     - 300.3 / 303.1
-     - 97.3 / 94.3
+     - 189.4 / 194.3
+     - 183.3 / 180.2
+     - 300.6 / 303.1
+     - 98.5 / 94.3
    * - ``res_ready``
-     - 27.4 / 34.5
-     - 76.5 / 93.4
-     - 232.3 / 236.5
-     - 35.3 / 41.7
+     - 30.4 / 34.5
+     - 80.1 / 87.4
+     - 232.4 / 236.5
+     - 32.6 / 41.7
    * - Result outputs
-     - 125.6 / 134.9
-     - 135.7 / 127.8
-     - 281.0 / 283.3
-     - 69.7 / 66.2
+     - 130.2 / 134.9
+     - 131.6 / 127.8
+     - 280.5 / 283.3
+     - 70.4 / 66.2
    * - ``rst_n``, ``engine_id``, ``scan_in``
-     - 9.6 / 27.6
-     - 78.6 / 80.0
-     - 248.1 / 255.5
-     - 38.6 / 37.3
+     - 22.7 / 27.6
+     - 78.3 / 80.0
+     - 252.0 / 255.5
+     - 35.8 / 37.3
    * - ``err``, ``scan_out``
-     - 132.4 / 135.3
-     - 160.7 / 153.4
-     - 322.5 / 323.3
-     - 83.0 / 79.0
+     - 130.3 / 135.3
+     - 156.8 / 153.4
+     - 320.5 / 323.3
+     - 83.2 / 79.0
 
 Shift gives the same hold slacks, and setup slacks 5.40 to 5.55 ns larger (the
 longer period less the larger budgets) with the same differences. The check
-fails on 18 of its 64 comparisons, 15 of them at SS, so the models do not yet
-meet the bar against sign-off. The models and these files come from the layout
-tool's extraction, and sign-off extracts the layout again with its own
-extractor from the same rules. Its long wires come out faster. The path from
-the register of ``act_out_data[13]`` to its pin, for example, is 26 ps shorter
-in sign-off at SS. The extracted netlist, timed with sign-off's parasitics and
-with files written the same way from them in place of the engine's own
-constraints, meets sign-off within 2.1 ps in every group of the functional
-mode at SS and FF, except the hold of the weight inputs at SS and of
-``res_ready`` at both corners. Sign-off's facts hold only the worst
-path of each endpoint, and most endpoints of these inputs have a worse hold
-path from a register, so the facts read the worst hold path from ``res_ready``
-11.2 ps too high at SS.
+passes 59 of its 64 group comparisons. The hold of ``res_ready`` fails in both
+modes at both corners, and the setup of the chain outputs at SS fails in the
+functional mode by 0.04 ps, while in shift the 3% bar covers it.
+
+The models read the outputs about 4 ps late at both corners, so output setup
+is 2.6 to 5.0 ps low and output hold 3.1 to 4.3 ps high. The cause is the
+driver on ``clk``. Sign-off drives the routed clock net, whose root wire slows
+the edge from 61 ps at the pin to 72 ps at the first buffer, while the models
+show that net as a pin capacitance alone. On the path to ``act_out_data[71]``
+at SS, the driver takes 33.1 ps in sign-off and 25.3 ps on the models, and the
+models' clock-to-output arc, which matches flat timing within 1 ps from an
+ideal edge, then adds 12.9 ps more than the routed tree does after a real
+driver, so the output is 5.1 ps late. The reference arrivals, the uncertainty
+and the derates are the same on both sides, and the output pin's own
+capacitance is counted as the Liberty check counts it. The same holds for the
+driver on ``res_ready``, which takes 24.0 ps in sign-off against 18.4 ps on the
+models at SS, so its hold reads 7.3 ps low at SS and 9.0 ps low at FF. A
+Liberty pin has no resistance, so the models cannot show either effect, and
+the check does not correct them.
 
 Two engines that abut pass a chain word from one's east register to the next
 one's west register, so this path is the only timing arc between engines.

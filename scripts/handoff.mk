@@ -139,6 +139,38 @@ HANDOFF_MODEL_MODES ?= func shift
 HANDOFF_MODEL_CORNERS ?= SS FF
 HANDOFF_MODEL_WRAPPER = $(HANDOFF_MODEL_DIR)/sae_engine_top.v
 
+# Sign-off's timing of the routed ECO engine, a session per mode and corner,
+# for each port's own worst slack, which sign-off's facts list only where it
+# is an endpoint's worst path
+# OpenROAD, since the layout tool picks another reference register and misses sign-off's port lines by up to 44 ps
+HANDOFF_REFERENCE_DIR ?= $(HANDOFF_DIR)-reference
+HANDOFF_REFERENCE_ENGINE ?= $(BUILD)/sae_engine_eco
+HANDOFF_REFERENCES = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),\
+    $(HANDOFF_REFERENCE_DIR)/reference_$(mode)_$(corner).tsv))
+
+# One reference session: $(1) mode, $(2) corner
+define model_reference_session
+	@mkdir -p $(HANDOFF_REFERENCE_DIR)/logs
+	@echo "session: scripts/model_reference.tcl (reference_$(1)_$(2))"
+	MODEL_MODE=$(1) MODEL_CORNER=$(2) REFERENCE_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	    REFERENCE_DEF=$(HANDOFF_REFERENCE_ENGINE)/final.def REFERENCE_TILE_VIEWS=$(HANDOFF_TILE)/views \
+	    REFERENCE_MACRO_LEFS="$(HANDOFF_TILE)/views/sae_tile.lef $(SRAM_LEF)" \
+	    REFERENCE_SLACKS=$(HANDOFF_REFERENCE_DIR)/reference_$(1)_$(2).tsv \
+	    timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -threads 4 scripts/model_reference.tcl \
+	    > $(HANDOFF_REFERENCE_DIR)/logs/reference_$(1)_$(2).log 2>&1 \
+	    || { echo "reference: FAIL $(1) $(2), see $(HANDOFF_REFERENCE_DIR)/logs/reference_$(1)_$(2).log"; exit 1; }
+	@grep -E '^reference: ' $(HANDOFF_REFERENCE_DIR)/logs/reference_$(1)_$(2).log | tail -n 1
+endef
+
+# Rerun a reference only when sign-off's run or the script changes. The
+# layout is left out of the prerequisites, because its own rule would rebuild
+# the ECO engine, and a new layout comes with a new sign-off run.
+$(HANDOFF_REFERENCE_DIR)/reference_%.tsv: scripts/model_reference.tcl \
+        $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/parasitics/FF.spef
+	$(call model_reference_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval \
+    $(HANDOFF_REFERENCE_DIR)/reference_$(mode)_$(corner).tsv: $(HANDOFF_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv)))
+
 # One session a mode and corner: $(1) mode, $(2) corner
 define model_check_session
 	$(call run_check_session,scripts/model_sdc_check.tcl,model_$(1)_$(2),\
@@ -149,7 +181,7 @@ define model_check_session
 endef
 
 handoff-model-check: CHECKS = $(HANDOFF_MODEL_DIR)
-handoff-model-check:
+handoff-model-check: $(HANDOFF_REFERENCES)
 	@test -n "$(strip $(HANDOFF_MODEL_DIR))"
 	rm -rf $(HANDOFF_MODEL_DIR)
 	mkdir -p $(HANDOFF_MODEL_DIR)
@@ -157,14 +189,16 @@ handoff-model-check:
 	$(PYTHON) scripts/model_wrapper.py --out $(HANDOFF_MODEL_WRAPPER) \
 	    --lib $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_DIR)/sae_engine_$(shell echo $(corner) | tr A-Z a-z).lib)
 	$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call model_check_session,$(mode),$(corner))))
-	$(PYTHON) scripts/model_sdc_check.py --signoff $(HANDOFF_SIGNOFF) --slacks $(HANDOFF_MODEL_DIR) \
-	    --modes $(HANDOFF_MODEL_MODES) --corners $(HANDOFF_MODEL_CORNERS) --report $(HANDOFF_MODEL_DIR)/model_check.csv
+	$(PYTHON) scripts/model_sdc_check.py --signoff $(HANDOFF_SIGNOFF) --reference $(HANDOFF_REFERENCE_DIR) \
+	    --slacks $(HANDOFF_MODEL_DIR) --modes $(HANDOFF_MODEL_MODES) --corners $(HANDOFF_MODEL_CORNERS) \
+	    --report $(HANDOFF_MODEL_DIR)/model_check.csv
 
 # The check on func constraints with the wgt_ready budget moved 20 ps, at FF,
 # where that group passes on the constraints as written, and the comparison
-# on model slacks with a line cut short or without wgt_ready, and on a
-# sign-off folder without its facts. The run as written may fail on other
-# groups, so the test reads only the moved group's line of it.
+# on model slacks with a line cut short or without wgt_ready, on a sign-off
+# folder without its facts, and on facts with one port line moved 20 ps. The
+# run as written may fail on other groups, so the test reads only the moved
+# group's line of it.
 HANDOFF_MODEL_CASES := $(HANDOFF_MODEL_DIR)-cases
 
 handoff-model-check-test:
@@ -187,16 +221,28 @@ handoff-model-check-test:
 	mkdir -p $(HANDOFF_MODEL_CASES)/cut $(HANDOFF_MODEL_CASES)/dropped
 	{ cat $(HANDOFF_MODEL_CASES)/written/slacks_func_FF.tsv; printf 'act_in_cfg\tmax\n'; } \
 	    > $(HANDOFF_MODEL_CASES)/cut/slacks_func_FF.tsv
-	! $(PYTHON) scripts/model_sdc_check.py --signoff $(HANDOFF_SIGNOFF) --slacks $(HANDOFF_MODEL_CASES)/cut \
+	! $(PYTHON) scripts/model_sdc_check.py --signoff $(HANDOFF_SIGNOFF) --reference $(HANDOFF_REFERENCE_DIR) \
+	    --slacks $(HANDOFF_MODEL_CASES)/cut \
 	    --modes func --corners FF --report $(HANDOFF_MODEL_CASES)/cut.csv > $(HANDOFF_MODEL_CASES)/cut.txt 2>&1
 	grep -F "is not 'port, max or min, slack'" $(HANDOFF_MODEL_CASES)/cut.txt
 	grep -v '^wgt_ready' $(HANDOFF_MODEL_CASES)/written/slacks_func_FF.tsv > $(HANDOFF_MODEL_CASES)/dropped/slacks_func_FF.tsv
-	! $(PYTHON) scripts/model_sdc_check.py --signoff $(HANDOFF_SIGNOFF) --slacks $(HANDOFF_MODEL_CASES)/dropped \
+	! $(PYTHON) scripts/model_sdc_check.py --signoff $(HANDOFF_SIGNOFF) --reference $(HANDOFF_REFERENCE_DIR) \
+	    --slacks $(HANDOFF_MODEL_CASES)/dropped \
 	    --modes func --corners FF --report $(HANDOFF_MODEL_CASES)/dropped.csv > $(HANDOFF_MODEL_CASES)/dropped.txt 2>&1
 	grep -F 'FAIL func FF weight outputs setup: no setup path in the models' $(HANDOFF_MODEL_CASES)/dropped.txt
 	@echo "test: comparison against a sign-off folder without timing facts"
 	! $(PYTHON) scripts/model_sdc_check.py --signoff $(HANDOFF_MODEL_CASES)/no-signoff \
-	    --slacks $(HANDOFF_MODEL_CASES)/written --modes func --corners FF --report $(HANDOFF_MODEL_CASES)/absent.csv \
-	    > $(HANDOFF_MODEL_CASES)/absent.txt 2>&1
+	    --reference $(HANDOFF_REFERENCE_DIR) --slacks $(HANDOFF_MODEL_CASES)/written --modes func --corners FF \
+	    --report $(HANDOFF_MODEL_CASES)/absent.csv > $(HANDOFF_MODEL_CASES)/absent.txt 2>&1
 	grep -F 'FAIL func FF: cannot read' $(HANDOFF_MODEL_CASES)/absent.txt
-	@echo "test: the model check refuses a moved budget, a cut line, a missing group and missing facts"
+	@echo "test: reproduction of sign-off's facts with one port line moved 20 ps, at FF"
+	rm -rf $(HANDOFF_MODEL_CASES)/line-moved
+	mkdir -p $(HANDOFF_MODEL_CASES)/line-moved/timing/func/FF
+	awk -f tests/cases/port_line_moved.awk $(HANDOFF_SIGNOFF)/timing/func/FF/sta.tsv \
+	    > $(HANDOFF_MODEL_CASES)/line-moved/timing/func/FF/sta.tsv
+	! cmp -s $(HANDOFF_SIGNOFF)/timing/func/FF/sta.tsv $(HANDOFF_MODEL_CASES)/line-moved/timing/func/FF/sta.tsv
+	! $(PYTHON) scripts/model_sdc_check.py --signoff $(HANDOFF_MODEL_CASES)/line-moved \
+	    --reference $(HANDOFF_REFERENCE_DIR) --slacks $(HANDOFF_MODEL_CASES)/written --modes func --corners FF \
+	    --report $(HANDOFF_MODEL_CASES)/line-moved.csv > $(HANDOFF_MODEL_CASES)/line-moved.txt 2>&1
+	grep -F 'FAIL func FF reproduction: ' $(HANDOFF_MODEL_CASES)/line-moved.txt
+	@echo "test: the model check refuses a moved budget, a cut line, a missing group, missing facts and a moved fact"

@@ -84,14 +84,13 @@ def read_model(path):
     return period, worst
 
 
-def read_signoff(path):
-    """Worst slack of each group and side among sign-off's endpoint paths"""
+def read_listed(path):
+    """Sign-off's port lines, each pair's listed slack in ps, and the clock period"""
     lines = read_lines(path)
     if not lines or lines[-1] != "end":
         raise CheckError(f"{path} does not end with its end line, so the run did not finish")
     period = None
-    worst = {}
-    slacks = 0
+    listed = {}
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         where = f"{path} line {number}"
@@ -102,21 +101,73 @@ def read_signoff(path):
         if len(fields) != 7 or fields[1] not in ("max", "min") or fields[3] not in ("0", "1"):
             raise CheckError(f"{where} is not a slack line of seven fields: {line!r}")
         _, side, _, _, value, endpoint, startpoint = fields
-        slack = number_of(value, where) * 1000
-        slacks += 1
-        for port, kind in ((startpoint, "input"), (endpoint, "output")):
-            if "/" in port:
-                continue
-            group = group_of(port)
-            if group is None or DIRECTIONS[group] != kind:
-                continue
-            key = (group, side)
-            worst[key] = min(worst.get(key, slack), slack)
+        if "/" in endpoint and "/" in startpoint:
+            continue
+        listed[(side, endpoint, startpoint)] = number_of(value, where) * 1000
     if period is None:
         raise CheckError(f"{path} has no period of clk")
-    if not slacks:
-        raise CheckError(f"{path} holds no slack")
-    return period, worst
+    if not listed:
+        raise CheckError(f"{path} holds no slack line of a port")
+    return period, listed
+
+
+def read_reference(path):
+    """Port slacks and retimed pairs of the reference session"""
+    period = None
+    ports = {}
+    pairs = {}
+    for number, line in enumerate(read_lines(path), 1):
+        fields = line.split("\t")
+        where = f"{path} line {number}"
+        if fields[0] == "clock" and len(fields) == 3:
+            period = number_of(fields[2], where)
+        elif fields[0] == "pair" and len(fields) == 6 and fields[1] in ("max", "min"):
+            _, side, _, endpoint, startpoint, value = fields
+            pairs[(side, endpoint, startpoint)] = None if value == "none" else number_of(value, where)
+        elif len(fields) == 3 and fields[1] in ("max", "min"):
+            port, side, value = fields
+            ports[(port, side)] = None if value == "unconstrained" else number_of(value, where)
+        else:
+            raise CheckError(f"{where} is not a clock, port or pair line: {line!r}")
+    if period is None:
+        raise CheckError(f"{path} has no clock line")
+    if not ports or not pairs:
+        raise CheckError(f"{path} holds no port slack or no retimed pair")
+    return period, ports, pairs
+
+
+def group_worst(ports):
+    """Worst slack of each group and side among the reference's ports"""
+    worst = {}
+    for (port, side), slack in ports.items():
+        group = group_of(port)
+        if group is None:
+            if port in HELD:
+                continue
+            raise CheckError(f"port {port} of the reference is in no group")
+        if slack is None:
+            continue
+        key = (group, side)
+        worst[key] = min(worst.get(key, slack), slack)
+    return worst
+
+
+def reproduce(listed, pairs, tolerance):
+    """Count of sign-off's port lines retimed, the largest deviation and the misses"""
+    misses = []
+    largest = 0.0
+    for key, theirs in listed.items():
+        ours = pairs.get(key)
+        side, endpoint, startpoint = key
+        if ours is None:
+            misses.append(f"{side} {startpoint} to {endpoint}: not retimed")
+            continue
+        deviation = ours - theirs
+        if abs(deviation) > abs(largest):
+            largest = deviation
+        if abs(deviation) > tolerance:
+            misses.append(f"{side} {startpoint} to {endpoint}: {ours:+.2f} ps against {theirs:+.2f} ps listed")
+    return len(listed), largest, misses
 
 
 def number_of(text, where):
@@ -129,11 +180,14 @@ def number_of(text, where):
 def main():
     parser = argparse.ArgumentParser(description="Compare the models' port-group slacks with sign-off's")
     parser.add_argument("--signoff", required=True, help="sign-off run folder of the engine")
+    parser.add_argument("--reference", required=True,
+                        help="folder of the reference sessions' reference_MODE_CORNER.tsv")
     parser.add_argument("--slacks", required=True, help="folder of the model sessions' slacks_MODE_CORNER.tsv")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--tolerance-pct", type=float, default=3.0)
+    parser.add_argument("--reproduce-ps", type=float, default=0.5)
     parser.add_argument("--report", required=True, help="CSV of every comparison")
     args = parser.parse_args()
 
@@ -142,23 +196,40 @@ def main():
     for mode in args.modes:
         for corner in args.corners:
             model_path = os.path.join(args.slacks, f"slacks_{mode}_{corner}.tsv")
+            reference_path = os.path.join(args.reference, f"reference_{mode}_{corner}.tsv")
             signoff_path = os.path.join(args.signoff, "timing", mode, corner, "sta.tsv")
-            progress(f"{mode} {corner}: models from {model_path}, sign-off from {signoff_path}")
+            progress(f"{mode} {corner}: models from {model_path}, reference from {reference_path},"
+                     f" sign-off from {signoff_path}")
             try:
                 model_period, model = read_model(model_path)
-                signoff_period, signoff = read_signoff(signoff_path)
-                if abs(model_period - signoff_period) > 0.01:
-                    raise CheckError(f"the models ran at a period of {model_period:g} ps and sign-off"
-                                     f" at {signoff_period:g} ps")
+                signoff_period, listed = read_listed(signoff_path)
+                reference_period, reference_ports, pairs = read_reference(reference_path)
+                for name, period in (("the models", model_period), ("the reference", reference_period)):
+                    if abs(period - signoff_period) > 0.01:
+                        raise CheckError(f"{name} ran at a period of {period:g} ps and sign-off"
+                                         f" at {signoff_period:g} ps")
+                signoff = group_worst(reference_ports)
             except CheckError as error:
                 print(f"model: FAIL {mode} {corner}: {error}")
                 failures += 1
                 continue
+
+            # Reproduce every port line of sign-off's facts
+            compared, largest, misses = reproduce(listed, pairs, args.reproduce_ps)
+            for miss in misses[:10]:
+                print(f"model: FAIL {mode} {corner} reproduction {miss}")
+            verdict = "FAIL" if misses else "PASS"
+            failures += verdict == "FAIL"
+            print(f"model: {verdict} {mode} {corner} reproduction: {compared} port lines of sign-off compared,"
+                  f" {len(misses)} off by more than {args.reproduce_ps:g} ps, largest deviation {largest:+.3f} ps")
+            rows.append([mode, corner, "sign-off port lines", "reproduction", "", "", f"{largest:.3f}",
+                         f"{args.reproduce_ps:.2f}", verdict])
+
             for group, _, _ in GROUPS:
                 for side, check in CHECKS:
                     label = f"{mode} {corner} {group} {check}"
                     if (group, side) not in model or (group, side) not in signoff:
-                        missing = "the models" if (group, side) not in model else "sign-off"
+                        missing = "the models" if (group, side) not in model else "the reference"
                         print(f"model: FAIL {label}: no {check} path in {missing}")
                         failures += 1
                         rows.append([mode, corner, group, check, "", "", "", "", "FAIL"])
@@ -178,12 +249,13 @@ def main():
         writer.writerow(["mode", "corner", "group", "check", "models_ps", "signoff_ps", "difference_ps",
                          "allowed_ps", "verdict"])
         writer.writerows(rows)
-    expected = len(args.modes) * len(args.corners) * len(GROUPS) * len(CHECKS)
+    expected = len(args.modes) * len(args.corners) * (len(GROUPS) * len(CHECKS) + 1)
     if failures or len(rows) != expected:
-        print(f"model: FAIL {failures} of {expected} group checks outside {args.tolerance_ps:g} ps or"
-              f" {args.tolerance_pct:g}% of sign-off, or not read; see {args.report}")
+        print(f"model: FAIL {failures} of {expected} checks outside {args.tolerance_ps:g} ps or"
+              f" {args.tolerance_pct:g}% of sign-off's timing, not reproduced, or not read; see {args.report}")
         return 1
-    print(f"model: PASS {expected} group checks within {args.tolerance_ps:g} ps or {args.tolerance_pct:g}% of sign-off")
+    print(f"model: PASS {expected} checks, sign-off's port lines reproduced and every group within"
+          f" {args.tolerance_ps:g} ps or {args.tolerance_pct:g}% of sign-off's timing")
     return 0
 
 
