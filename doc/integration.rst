@@ -254,7 +254,8 @@ Two engines that abut pass a chain word from one's east register to the next
 one's west register, so this path is the only timing arc between engines.
 ``make checks`` places two engines from the abstract, checks that all 259 chain
 pins meet across the shared edge, and times the chain from the models with both
-``clk`` pins on one chip clock. On the clean build of release 1.1 (engine-08) it reads:
+``clk`` pins on one chip clock. With the models of release 1.2.1 on release
+1.2's layout (models-01) it reads:
 
 .. list-table::
    :header-rows: 1
@@ -266,35 +267,36 @@ pins meet across the shared edge, and times the chain from the models with both
      - East clock may be earlier by
      - East clock may be later by
    * - SS
-     - +256.5 ps
-     - +350.8 ps
-     - 256.5 ps
-     - 350.8 ps
+     - +263.3 ps
+     - +341.5 ps
+     - 263.3 ps
+     - 341.5 ps
    * - TT
-     - +460.0 ps
-     - +251.2 ps
-     - 460.0 ps
-     - 251.2 ps
+     - +467.2 ps
+     - +244.8 ps
+     - 467.2 ps
+     - 244.8 ps
    * - FF
-     - +570.4 ps
-     - +194.2 ps
-     - 570.4 ps
-     - 194.2 ps
+     - +575.4 ps
+     - +189.6 ps
+     - 575.4 ps
+     - 189.6 ps
 
 In shift, setup has 9 ns more. Over all corners, a neighbour's clock may arrive
-up to 256.5 ps earlier (setup at SS) or 194.2 ps later (hold at FF) than its west
+up to 263.3 ps earlier (setup at SS) or 189.6 ps later (hold at FF) than its west
 neighbour's. Keep the skew of your clock distribution between neighbours well
 inside that window.
 
 The same two-engine path, timed flat from both engines' extracted netlists with
-all 32 tiles annotated, gives a worst setup slack 3.1 ps better than the models
-at SS (+259.6 ps) and 2.2 ps better at FF, and a worst hold slack 2.1 ps better
-at SS and 1.8 ps better at FF. Per bit, the models lie between 5.8 ps below and
-0.7 ps above flat timing. The project's Liberty check holds every boundary arc
-of the engine's models to flat timing within 5 ps or 3%. The worst arcs are the
-setup arcs of the weight stream at a 40 ps input slew, where the models read
-4.0 ps optimistic at every corner, because the wire behind the pin slows with
-the input slew more than the model's slew axis shows.
+all 32 tiles annotated, gives a worst setup slack 3.7 ps better than the models
+at SS (+267.0 ps) and 2.7 ps better at FF, and a worst hold slack 2.5 ps better
+at SS and 2.1 ps better at FF. Per bit, the models' setup slack lies 3.5 to
+9.5 ps below flat timing at SS. The project's Liberty check holds every
+boundary arc of the engine's models to flat timing within 5 ps or 3%. On the
+functional ports the models lie within 0.2 ps on every setup and hold check
+and within 1.1 ps on every clock-to-output arc. The scan ports, whose paths
+begin or end on flops inside the tiles, lie within 2.7 ps, because the models
+time the tiles from the tile's own models, as sign-off does.
 
 Clock, reset and power-up
 -------------------------
