@@ -24,6 +24,12 @@ export RESULTS_DIR := $(abspath $(OUT))
 export FLOW_HOME ?= /opt/orfs/flow
 export SCAN_EN_FREE := 1
 
+# Sign-off runs hold scan_en by case analysis, so the flow's free scan_en
+# must not reach them from make's environment. The includes below name the
+# run folders in their rules, so these come first.
+SIGNOFF ?= env -u SCAN_EN_FREE signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+
 include tools/tools.mk
 
 FLOW_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan_swap.tcl \
@@ -171,10 +177,6 @@ equivalence: $(OUT)/place.odb
 # Continuous integration: function at both levels and of the ECO engine, the tile through placement
 # with its checks and equivalence, the early constraint checks of both levels,
 # and the engine's floorplan check
-# Sign-off runs hold scan_en by case analysis, so the flow's free scan_en
-# must not reach them from make's environment
-SIGNOFF ?= env -u SCAN_EN_FREE signoff
-SIGNOFF_OUT := $(BUILD)/signoff
 # Extra options of the whole sign-off runs (--record, --release)
 SIGNOFF_FLAGS ?=
 
