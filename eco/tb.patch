@@ -1,6 +1,6 @@
 --- a/tb/sae_engine_tb.sv
 +++ b/tb/sae_engine_tb.sv
-@@ -1127,6 +1127,755 @@
+@@ -1438,6 +1438,609 @@
      repeat (10) @(negedge clk);
    endtask
  
@@ -24,51 +24,6 @@
 +    err_mode = ERR_LOW;
 +  endtask
 +
-+  // Case additions
-+
-+  // A group of a row with its nonzeros on columns 8 * row + i, so that eight
-+  // rows reach every column of a block
-+  function automatic logic [127:0] make_group(input int row, input int count, input bit row_end, input bit job_end);
-+    logic [255:0] noise;
-+    logic [127:0] group;
-+    logic [7:0] value;
-+    noise = random256();
-+    group = noise[127:0];
-+    for (int i = 0; i < count; i++) begin
-+      value = 8'(random32());
-+      if (value == 0) value = 8'd1;
-+      group[14 * i +: 8] = value;
-+      group[14 * i + 8 +: 6] = 6'(8 * row + i);
-+    end
-+    group[115:112] = 4'(count);
-+    group[116] = row_end;
-+    group[117] = job_end;
-+    group[127:118] = 10'(row);
-+    return group;
-+  endfunction
-+
-+  task automatic append_groups(input logic [127:0] groups [$], input int kind, input int arg, input int delay);
-+    logic [511:0] beat;
-+    for (int start = 0; start < groups.size(); start += 4) begin
-+      beat = empty_beat();
-+      for (int slot = 0; slot < 4 && start + slot < groups.size(); slot++) beat[128 * slot +: 128] = groups[start + slot];
-+      beat_count++;
-+      wgt_mem[beat_count] = '0;
-+      wgt_mem[beat_count][511:0] = beat;
-+      if (start == 0) begin
-+        wgt_mem[beat_count][575:572] = 4'(kind);
-+        wgt_mem[beat_count][571:552] = 20'(arg);
-+        wgt_mem[beat_count][551:532] = 20'(delay);
-+      end
-+    end
-+  endtask
-+
-+  task automatic append_job(input int rows, input int kind = WAIT_AFTER, input int arg = 0, input int delay = 0);
-+    logic [127:0] groups [$];
-+    for (int row = 0; row < rows; row++) groups.push_back(make_group(row, 8, 1'b1, row == rows - 1));
-+    append_groups(groups, kind, arg, delay);
-+  endtask
-+
 +  // End every row still open in the last job, and the job with them
 +  task automatic close_rows();
 +    bit open [0:1023];
@@ -87,110 +42,9 @@
 +    append_groups(groups, WAIT_AFTER, 0, 0);
 +  endtask
 +
-+  task automatic append_block(input int kind, input int arg, input int delay);
-+    for (int k = 0; k < 8; k++) begin
-+      word_count++;
-+      chain_mem[word_count] = '0;
-+      chain_mem[word_count][258] = 1'b1;
-+      chain_mem[word_count][256] = k == 0;
-+      chain_mem[word_count][255:0] = random256();
-+      if (k == 0) begin
-+        chain_mem[word_count][319:316] = 4'(kind);
-+        chain_mem[word_count][315:296] = 20'(arg);
-+        chain_mem[word_count][295:276] = 20'(delay);
-+      end
-+    end
-+  endtask
-+
 +  task automatic strip_error_flags();
 +    for (int i = 1; i <= word_count; i++) chain_mem[i][275:272] = '0;
 +    for (int i = 1; i <= beat_count; i++) wgt_mem[i][531:528] = '0;
-+  endtask
-+
-+  // Result model
-+
-+  logic [255:0] model_block [0:15][0:7];
-+  logic [127:0] model_sum [0:1023];
-+  bit model_done [0:1023];
-+
-+  function automatic logic [127:0] add_group(input logic [127:0] sums, input logic [127:0] group, input int job);
-+    logic [5:0] column;
-+    logic [31:0] field;
-+    byte value;
-+    byte activation;
-+    for (int i = 0; i < int'(group[115:112]) && i < 8; i++) begin
-+      value = byte'(group[14 * i +: 8]);
-+      column = group[14 * i + 8 +: 6];
-+      field = model_block[job][column / 8][32 * (column % 8) +: 32];
-+      for (int v = 0; v < 4; v++) begin
-+        activation = byte'(field[8 * v +: 8]);
-+        sums[32 * v +: 32] = sums[32 * v +: 32] + 32'(int'(value) * int'(activation));
-+      end
-+    end
-+    return sums;
-+  endfunction
-+
-+  // Expected result beats of the case in memory. Block words are placed by
-+  // their count whatever act_in_first says, block number dropped (-1 for none)
-+  // is left out, and so is a row that ends a second time in its job.
-+  task automatic expect_results(input int dropped);
-+    int words;
-+    int block;
-+    int job;
-+    int rows;
-+    int row;
-+    logic [127:0] group;
-+    logic [271:0] entry;
-+
-+    // Collect the captured blocks
-+    words = 0;
-+    for (int i = 1; i <= word_count; i++)
-+      if (chain_mem[i][258] && !chain_mem[i][257]) begin
-+        block = words / 8;
-+        if (block != dropped)
-+          model_block[dropped >= 0 && block > dropped ? block - 1 : block][words % 8] = chain_mem[i][255:0];
-+        words++;
-+      end
-+
-+    // Sum the rows of every job
-+    result_count = 0;
-+    job = 0;
-+    rows = 0;
-+    for (int r = 0; r < 1024; r++) begin
-+      model_sum[r] = '0;
-+      model_done[r] = 1'b0;
-+    end
-+    for (int i = 1; i <= beat_count; i++)
-+      for (int slot = 0; slot < 4; slot++) begin
-+        group = wgt_mem[i][128 * slot +: 128];
-+        if (group[115:112] == 0 && !group[116]) continue;
-+        row = int'(group[127:118]);
-+        if (!model_done[row]) begin
-+          model_sum[row] = add_group(model_sum[row], group, job);
-+          model_done[row] = group[116];
-+          if (row >= rows) rows = row + 1;
-+        end
-+        if (group[117]) begin
-+          for (int pair = 0; 2 * pair < rows; pair++) begin
-+            entry = '0;
-+            entry[127:0] = model_sum[2 * pair];
-+            if (2 * pair + 1 < rows) begin
-+              entry[255:128] = model_sum[2 * pair + 1];
-+              entry[268] = 1'b1;
-+            end
-+            entry[264:256] = 9'(pair);
-+            entry[269] = 2 * pair + 2 >= rows;
-+            result_count++;
-+            res_mem[result_count] = entry;
-+          end
-+          for (int r = 0; r < 1024; r++) begin
-+            model_sum[r] = '0;
-+            model_done[r] = 1'b0;
-+          end
-+          job++;
-+          rows = 0;
-+        end
-+      end
 +  endtask
 +
 +  // Runs compared with the run in which err rose
@@ -756,15 +610,15 @@
    task automatic run_errors();
      string names [7];
      names = '{"err_same_beat", "err_open33", "err_window", "err_duplicate", "err_overrun",
-@@ -1135,6 +1884,7 @@
-       if (i > 0) reset_engine(8);
-       run_case(names[i]);
+@@ -1448,6 +2051,7 @@
      end
+     reset_engine(8);
+     run_open_slot3();
 +    run_mask();
    endtask
  
    // Main
-@@ -1189,6 +1939,7 @@
+@@ -1502,6 +2106,7 @@
        "reset": run_reset();
        "config": run_config();
        "errors": run_errors();
