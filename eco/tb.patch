@@ -1,8 +1,14 @@
 --- a/tb/sae_engine_tb.sv
 +++ b/tb/sae_engine_tb.sv
-@@ -1438,6 +1438,609 @@
-     repeat (10) @(negedge clk);
-   endtask
+@@ -1453,11 +1453,614 @@
+       "stall": return run_seed == 2 ? 2748 : 2832;
+       "reset": return 11364;
+       "config": return 1396;
+-      "errors": return 697;
++      "errors": return 7289;
+       default: return -1;
+     endcase
+   endfunction
  
 +  // Error mask
 +
@@ -610,7 +616,7 @@
    task automatic run_errors();
      string names [7];
      names = '{"err_same_beat", "err_open33", "err_window", "err_duplicate", "err_overrun",
-@@ -1448,6 +2051,7 @@
+@@ -1468,6 +2071,7 @@
      end
      reset_engine(8);
      run_open_slot3();
@@ -618,7 +624,7 @@
    endtask
  
    // Main
-@@ -1502,6 +2106,7 @@
+@@ -1522,6 +2126,7 @@
        "reset": run_reset();
        "config": run_config();
        "errors": run_errors();
