@@ -196,6 +196,22 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - 0
      - 0
      - 10,161 um2, 80,277 cells (70 added, 6 removed)
+   * - models-01
+     - engine views
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout change; models on sign-off's extraction, input checks retimed
+   * - mutants-01
+     - bench, mutants check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout; 18 of 24 survivors caught by new bench phases and the end-cycle check
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.
