@@ -18,6 +18,12 @@ they stood when it was made.
      - Clean rebuild of
      - Runs
      - Change
+   * - 1.2.1
+     - ``ae6a7eb``
+     - ``6d2b47c``
+     - models-01, mutants-01
+     - Engine models on sign-off's extraction with retimed input checks,
+       constraints files for the models, a stronger bench
    * - 1.2
      - ``5803a51``
      - ``b396fb7``
@@ -35,6 +41,33 @@ they stood when it was made.
      - ``b21a09f``
      - tile-04, engine-07
      - First release of the tile and the engine
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes no layout. The ECO engine's Liberty models are written
+on sign-off's extraction, and every input check is timed at each point of its
+slew axis, so the weight stream's setup, 4.0 ps optimistic at a 40 ps input
+slew in release 1.2, now lies within 0.2 ps of flat timing (models-01). The
+hand-off adds constraints files for timing one engine from its models alone.
+The project's flat checks and the hand-off parasitics use sign-off's
+extraction too. The bench gains tests for surviving mutants and checks every
+run's end cycle against release 1.1's engine (mutants-01).
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``6d2b47c``,
+with ``build/`` linked to an empty folder, took 86 minutes beside other runs.
+It gave ``SIGNOFF PASS sae_tile: 27 passed`` and ``SIGNOFF PASS
+sae_engine_eco: 30 passed``, with recorded figures equal to release 1.2's, the
+hand-off folder (18 views), every project check and release 1.1's bench on
+the ECO engine, and ended ``failed: model-constraints`` on the model
+constraints check (59 of 64 port groups within the bar). The commits after
+``6d2b47c`` up to ``ae6a7eb`` change only the bench, the ECO's bench patch and
+release 1.1's end-cycle reference. On that build, from commit ``ae6a7eb``,
+``make eco-locked-bench`` matched all 108 runs with release 1.1's engine, the
+lockstep check found no port difference in its 12 runs, and the release runs
+gave ``SIGNOFF PASS sae_tile: 28 passed`` and ``SIGNOFF PASS sae_engine_eco: 31
+passed``. To rebuild
+release 1.2.1, check out commit ``ae6a7eb`` and run ``make signoff``.
 
 Release 1.2
 -----------
