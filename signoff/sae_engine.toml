@@ -39,8 +39,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, taken through the two-flop reset synchronizer"
-
-# workload power at SS, 15% below release 1.0's 136.7 mW
-[[goal]]
-figure = "power_mw"
-max = 116.0
