@@ -39,7 +39,6 @@ include flow/sae_engine/engine.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/power.mk
-include eco/eco.mk
 
 .PHONY: model synth floorplan pdn place cts route eco views final gds check-floorplan ci-flow equivalence clean-block FORCE
 
@@ -110,11 +109,15 @@ $(OUT)/eco.odb: $(OUT)/eco.key
 VIEW_STAGE ?= place
 export VIEW_STAGE
 
+# The engine's views come from its final DEF on sign-off's extraction
+# (flow/sae_engine/engine.mk)
+ifneq ($(BLOCK),sae_engine)
 $(OUT)/views.key: $(OUT)/$(VIEW_STAGE).odb FORCE
 	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/views.tcl,$(VIEW_STAGE))
 
 $(OUT)/views/$(BLOCK).lef: $(OUT)/views.key
 	$(run_views)
+endif
 
 # Final database, DEF and netlist, from the ECO stage unless FINAL_STAGE names another
 FINAL_STAGE ?= eco
@@ -174,7 +177,7 @@ ci-flow: $(OUT)/place.odb
 equivalence: $(OUT)/place.odb
 	$(run_equivalence)
 
-# Continuous integration: function at both levels and of the ECO engine, the tile through placement
+# Continuous integration: function at both levels, the tile through placement
 # with its checks and equivalence, the early constraint checks of both levels,
 # and the engine's floorplan check
 # Extra options of the whole sign-off runs (--record, --release)
@@ -193,8 +196,6 @@ ci: ci-function
 ci-function:
 	$(SIGNOFF) run signoff/sae_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-engine-function
 	$(SIGNOFF) run signoff/sae_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-tile-function
-	$(MAKE) --no-print-directory eco-sources
-	$(SIGNOFF) run signoff/sae_engine_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-eco-function
 
 ci-early:
 	$(MAKE) BLOCK=sae_tile views
@@ -202,25 +203,21 @@ ci-early:
 	$(SIGNOFF) run signoff/sae_tile.toml --early $(BUILD)/sae_tile/place.def -j 8 --out $(SIGNOFF_OUT)/ci-tile-early
 	$(SIGNOFF) run signoff/sae_engine.toml --early $(BUILD)/sae_engine/synth.v -j 8 --out $(SIGNOFF_OUT)/ci-engine-early
 
-# Whole sign-off of release 1.2.1: the tile and release 1.1's engine from RTL
-# to GDS, the error-mask ECO on that engine with its models, the sign-off
-# command on the tile and the ECO engine, the hand-off folder from the ECO
-# engine, the models' constraints against the sign-off run, then the
-# project's own checks on it. A failure of one step doesn't stop the next, and
-# the target fails at the end if any step failed.
+# Whole sign-off: both levels from RTL to GDS and their views, the sign-off
+# command on each, the hand-off folder, the models' constraints against the
+# engine's sign-off run, then the project's own checks. A failure of one step
+# doesn't stop the next, and the target fails at the end if any step failed.
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) BLOCK=sae_tile gds && $(MAKE) BLOCK=sae_tile views VIEW_STAGE=eco || failed="$$failed tile-layout"; \
 	$(SIGNOFF) run signoff/sae_tile.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_tile || failed="$$failed sae_tile"; \
-	$(MAKE) BLOCK=sae_engine final VIEW_STAGE=eco || failed="$$failed engine-layout"; \
-	$(MAKE) eco-engine || failed="$$failed eco-layout"; \
-	$(SIGNOFF) run signoff/sae_engine_eco.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_engine_eco || failed="$$failed sae_engine_eco"; \
-	$(MAKE) eco-handoff || failed="$$failed handoff"; \
+	$(MAKE) BLOCK=sae_engine gds engine-views VIEW_STAGE=eco || failed="$$failed engine-layout"; \
+	$(SIGNOFF) run signoff/sae_engine.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_engine || failed="$$failed sae_engine"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) handoff-model-check && $(MAKE) handoff-model-check-test || failed="$$failed model-constraints"; \
-	$(MAKE) eco-checks || failed="$$failed checks"; \
-	$(MAKE) eco-model-report && $(MAKE) eco-model-test || failed="$$failed models"; \
-	$(MAKE) eco-locked-bench && $(MAKE) eco-locked-bench-test || failed="$$failed locked-bench"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) model-report && $(MAKE) model-test || failed="$$failed models"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -3,8 +3,7 @@
 CHECKS ?= $(BUILD)/checks
 TILE_FINAL_DEF ?= $(BUILD)/sae_tile/final.def
 TILE_PLACED_DEF ?= $(BUILD)/sae_tile/place.def
-# The engine under check, its design file and bench: release 1.1's by
-# default, the ECO engine's with eco-checks
+# The engine under check, its design file and bench
 ENGINE_DIR ?= $(BUILD)/sae_engine
 ENGINE_DESIGN ?= designs/sae_engine.json
 ENGINE_BENCH ?= tb/sae_engine_tb.sv
@@ -180,13 +179,16 @@ $(CHOICE_RUNS): check-choice-%: $(CHOICE_LIST)
 	$(call run_check_sim,$(CHOICE_LIST),sae_engine_tb,choice_$*,\
 	    $$($(PYTHON) -c "import json; print(json.load(open('$(ENGINE_DESIGN)'))['bench']['plusargs'][$* - 1])"))
 
-# Clock gating: every bench run in lockstep with release 1.0, and the
-# workload with every gate's passed cycles counted. The release RTL is taken
-# from git at each run and its modules renamed, so both engines elaborate side
-# by side with the shared cell and memory models.
+# Clock gating and the error mask: every bench run in lockstep with release
+# 1.1, and the workload with every gate's passed cycles counted. The release
+# RTL is taken from git at each run and its modules renamed, so both engines
+# elaborate side by side with the shared cell and memory models. The lockstep
+# runs take release 1.2.1's bench, which never writes ERR_MASK, so that every
+# port of both engines is compared in every cycle.
 GATING := $(CHECKS)/gating
-GATING_RELEASE ?= 649b2da
-LOCKSTEP_BENCH ?= $(ENGINE_BENCH)
+GATING_RELEASE ?= 1869ae0
+LOCKSTEP_BENCH_RELEASE ?= ae6a7eb
+LOCKSTEP_BENCH ?= $(GATING)/bench/sae_engine_tb.sv
 GATING_RTL ?= $(RESET_RTL)
 LOCKSTEP_RUNS := $(addprefix check-gating-lockstep-,$(shell seq 1 $(BENCH_PLUSARGS)))
 LOCKSTEP_LIST ?= $(GATING)/lockstep.f
@@ -199,7 +201,11 @@ check-gating-lockstep: $(LOCKSTEP_RUNS)
 $(GATING)/release/files.f: FORCE
 	$(PYTHON) tests/gating/release_rtl.py --commit $(GATING_RELEASE) --prefix r10_ --out $(@D)
 
-$(LOCKSTEP_LIST): $(GATING)/release/files.f FORCE
+$(GATING)/bench/sae_engine_tb.sv: FORCE
+	@mkdir -p $(@D)
+	git show $(LOCKSTEP_BENCH_RELEASE):tb/sae_engine_tb.sv > $@
+
+$(LOCKSTEP_LIST): $(GATING)/release/files.f $(LOCKSTEP_BENCH) FORCE
 	@mkdir -p $(@D)
 	printf '%s\n' $(SIM_MODELS) $(abspath $(GATING_RTL)) > $@
 	cat $(GATING)/release/files.f >> $@

@@ -132,19 +132,19 @@ handoff-test:
 # against a sign-off run on the extracted netlist, in both modes at SS and FF.
 # The model constraints are read from HANDOFF_MODEL_SDC_DIR, so that a test
 # can hand in a copy.
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/sae_engine_eco
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/sae_engine
 HANDOFF_MODEL_DIR ?= $(HANDOFF_DIR)-model
 HANDOFF_MODEL_SDC_DIR ?= $(HANDOFF_DIR)
 HANDOFF_MODEL_MODES ?= func shift
 HANDOFF_MODEL_CORNERS ?= SS FF
 HANDOFF_MODEL_WRAPPER = $(HANDOFF_MODEL_DIR)/sae_engine_top.v
 
-# Sign-off's timing of the routed ECO engine, a session per mode and corner,
+# Sign-off's timing of the routed engine, a session per mode and corner,
 # for each port's own worst slack, which sign-off's facts list only where it
 # is an endpoint's worst path
 # OpenROAD, since the layout tool picks another reference register and misses sign-off's port lines by up to 44 ps
 HANDOFF_REFERENCE_DIR ?= $(HANDOFF_DIR)-reference
-HANDOFF_REFERENCE_ENGINE ?= $(BUILD)/sae_engine_eco
+HANDOFF_REFERENCE_ENGINE ?= $(BUILD)/sae_engine
 HANDOFF_REFERENCES = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),\
     $(HANDOFF_REFERENCE_DIR)/reference_$(mode)_$(corner).tsv))
 
@@ -164,7 +164,7 @@ endef
 
 # Rerun a reference only when sign-off's run or the script changes. The
 # layout is left out of the prerequisites, because its own rule would rebuild
-# the ECO engine, and a new layout comes with a new sign-off run.
+# the engine, and a new layout comes with a new sign-off run.
 $(HANDOFF_REFERENCE_DIR)/reference_%.tsv: scripts/model_reference.tcl \
         $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/parasitics/FF.spef
 	$(call model_reference_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))

@@ -1,37 +1,0 @@
-# The ECO engine under release 1.1's own bench, for its function and
-# gate-level checks only
-include = "signoff/sae_engine.limits.toml"
-design = "designs/sae_engine_eco_locked.json"
-patience = 4
-
-[vars]
-build = "build"
-
-[files]
-synth = "$build/sae_engine_eco/synth.v"
-def = "$build/sae_engine_eco/final.def"
-gds = "$build/sae_engine_eco/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sae_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sae_engine.sdc"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "sae_tile"
-lef = "$build/sae_tile/views/sae_tile.lef"
-gds = "$build/sae_tile/final.gds"
-lib = { slow = "$build/sae_tile/views/sae_tile_ss.lib", typical = "$build/sae_tile/views/sae_tile_tt.lib", fast = "$build/sae_tile/views/sae_tile_ff.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the spine's scan chains are stitched by location after global placement, and the error mask's flops join one by the ECO"
