@@ -705,10 +705,10 @@ def cell_utilization(tile, lef):
 def check_utilization(placed, routed, lef, settings, report):
     target = float(settings["utilization"])
     value, core = cell_utilization(placed, lef)
-    text = f"{100 * value:.1f}% of {core:.0f} um2 at placement, setting {100 * target:.0f}%, target 58% within 3 points"
+    text = f"{100 * value:.1f}% of {core:.0f} um2 at placement, setting {100 * target:.0f}%, target 57.5% to 58.5%"
     if routed is not None:
         text += f"; {100 * cell_utilization(routed, lef)[0]:.1f}% routed"
-    report.result("tile utilization", abs(value - target) <= 0.03 and abs(target - 0.58) < 1e-9, text)
+    report.result("tile utilization", abs(value - target) <= 0.005 and abs(target - 0.58) < 1e-9, text)
 
 
 def logic_cells(design, lef):

@@ -19,8 +19,8 @@ foreach inst [$check_block getInsts] {
 }
 set measured [expr {$area / [[$check_block getCoreArea] area]}]
 puts [format "utilization: %.1f%%, target %.1f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
-if {abs($measured - $utilization) > 0.03} {
-    lappend failures [format "utilization %.1f%% is more than 3 points from %.1f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
+if {abs($measured - $utilization) > 0.005} {
+    lappend failures [format "utilization %.1f%% is more than half a point from %.1f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
 }
 
 # Check the SLVT share of the logic cells
