@@ -158,14 +158,16 @@ define run_views_at
 	done
 endef
 
-# Engine views of the layout in folder $(1), stage $(2), on the extraction
-# $(3): the stock model, the abstract and the input slacks over the model's
-# slew axes, one corner a session
-define run_engine_views_at
+# Views of the layout in folder $(1), stage $(2), on the extraction $(3),
+# read from the DEF $(4) with the macro abstracts $(5) where a DEF is given:
+# the stock model, the abstract and the input slacks over the model's slew
+# axes, one corner a session
+define run_block_views_at
 	@mkdir -p $(1)/logs $(1)/views
 	for corner in SS TT FF; do \
 	    echo "views: $$corner of $(1)"; \
 	    RESULTS_DIR=$(abspath $(1)) VIEW_STAGE=$(2) CORNER=$$corner SDC_NO_DRIVERS=1 MODEL_SPEF=$(abspath $(3)) \
-	        $(LAYPNR) -exit scripts/engine_views.tcl > $(1)/logs/views_$$corner.log 2>&1 || exit 1; \
+	        LAYOUT_DEF="$(if $(4),$(abspath $(4)))" MACRO_LEFS="$(abspath $(5))" \
+	        $(LAYPNR) -threads 4 -exit scripts/block_views.tcl > $(1)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 endef
