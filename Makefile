@@ -39,6 +39,7 @@ include flow/sae_engine/engine.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/power.mk
+include scripts/views.mk
 
 .PHONY: model synth floorplan pdn place cts route eco views final gds check-floorplan ci-flow equivalence clean-block FORCE
 
@@ -105,18 +106,27 @@ $(OUT)/eco.key: $(OUT)/route.odb FORCE
 $(OUT)/eco.odb: $(OUT)/eco.key
 	$(call run_layout,flow/$(BLOCK)/eco.tcl,eco)
 
-# Abstract and timing views, from the placed block unless VIEW_STAGE names another
+# Abstract and timing views, from the placed block unless VIEW_STAGE names
+# another. With VIEW_STAGE=final they come from the final DEF on sign-off's
+# extraction (scripts/views.mk). The engine's views always do
+# (flow/sae_engine/engine.mk).
 VIEW_STAGE ?= place
 export VIEW_STAGE
 
-# The engine's views come from its final DEF on sign-off's extraction
-# (flow/sae_engine/engine.mk)
 ifneq ($(BLOCK),sae_engine)
+ifeq ($(VIEW_STAGE),final)
+$(OUT)/views.key: $(OUT)/final.def FORCE
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) $(VIEW_SCRIPTS),$(VIEW_STAGE) $(VIEW_MACRO_LEFS_$(BLOCK)))
+
+$(OUT)/views/$(BLOCK).lef: $(OUT)/views.key
+	$(call write_signoff_views,$(BLOCK),$(OUT),$(VIEW_MACRO_LEFS_$(BLOCK)),final)
+else
 $(OUT)/views.key: $(OUT)/$(VIEW_STAGE).odb FORCE
 	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/views.tcl,$(VIEW_STAGE))
 
 $(OUT)/views/$(BLOCK).lef: $(OUT)/views.key
 	$(run_views)
+endif
 endif
 
 # Final database, DEF and netlist, from the ECO stage unless FINAL_STAGE names another
@@ -150,7 +160,7 @@ GDS_INPUTS := $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_LEFS_$(BLOCK)) $(GDS_MA
 # from here would leave the engine's layout on the older views.
 ifeq ($(BLOCK),sae_engine)
 $(BUILD)/sae_tile/final.gds:
-	@echo "gds: no $@, build the tile first (make BLOCK=sae_tile gds views VIEW_STAGE=eco)"
+	@echo "gds: no $@, build the tile first (make BLOCK=sae_tile gds views VIEW_STAGE=final)"
 	@exit 1
 endif
 
@@ -210,7 +220,7 @@ ci-early:
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) BLOCK=sae_tile gds && $(MAKE) BLOCK=sae_tile views VIEW_STAGE=eco || failed="$$failed tile-layout"; \
+	$(MAKE) BLOCK=sae_tile gds && $(MAKE) BLOCK=sae_tile views VIEW_STAGE=final || failed="$$failed tile-layout"; \
 	$(SIGNOFF) run signoff/sae_tile.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_tile || failed="$$failed sae_tile"; \
 	$(MAKE) BLOCK=sae_engine gds engine-views VIEW_STAGE=eco || failed="$$failed engine-layout"; \
 	$(SIGNOFF) run signoff/sae_engine.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sae_engine || failed="$$failed sae_engine"; \

@@ -212,6 +212,14 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - not routed
      - not routed
      - no layout; 18 of 24 survivors caught by new bench phases and the end-cycle check
+   * - models-02
+     - tile views, two-engine check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout change; tile models on sign-off's extraction, clock port annotated in the flat two-engine check
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.

@@ -1,4 +1,4 @@
-# Engine views on sign-off's extraction
+# Block views on sign-off's extraction
 
 source [file dirname [file dirname [file normalize [info script]]]]/flow/common/setup.tcl
 source $flow_dir/$block/setup.tcl
@@ -6,14 +6,32 @@ set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "ec
 set parasitics $::env(MODEL_SPEF)
 set stock_dir $results/views/stock
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
-foreach path [list $results/$view_stage.odb $parasitics] {
+set_thread_count 4
+
+# Open the final DEF where one is given, which is the layout that the
+# extraction read, else the stage database
+if {[info exists ::env(LAYOUT_DEF)] && $::env(LAYOUT_DEF) ne ""} {
+    set layout $::env(LAYOUT_DEF)
+    set macro_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : {}}]
+} else {
+    set layout $results/$view_stage.odb
+    set macro_lefs {}
+}
+foreach path [list $layout $parasitics {*}$macro_lefs] {
     if {![file exists $path]} {
         error "views: no $path"
     }
 }
+if {[file extension $layout] eq ".def"} {
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    read_def $layout
+} else {
+    read_db $layout
+}
 
-# Open the routed stage on the extracted wires, then the constraints
-read_db $results/$view_stage.odb
+# Annotate the extracted wires, then read the constraints
 source $rc_script
 read_spef $parasitics
 set ::clock_tree_built 1
@@ -28,7 +46,7 @@ write_timing_model -library_name $view_name -cell_name $block $stock_dir/$view_n
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $results/views/$block.lef
 }
-puts "views: $view_name written from $view_stage on $parasitics"
+puts "views: $view_name written from [file tail $layout] on $parasitics"
 
 # Read each input's slew axis from the stock model
 set axes_file $stock_dir/axes_[string tolower $corner].txt

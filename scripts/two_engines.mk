@@ -7,6 +7,7 @@ TWO_ENGINES_NETLIST = $(TWO_ENGINES_DIR)/two_engines.v
 TWO_ENGINES_CORNERS := SS TT FF
 TWO_ENGINES_FLAT_CORNERS := SS FF
 TWO_ENGINES_MODEL_CSV = $(TWO_ENGINES_DIR)/model_$*.csv
+TWO_ENGINES_ENGINE_SPEF ?= $(ENGINE_SPEF)
 
 # Largest excess of the models' worst slack over flat timing, as the
 # project's Liberty check allows for an arc
@@ -16,7 +17,7 @@ TWO_ENGINES_RUNS := $(addprefix check-two-engines-,$(TWO_ENGINES_CORNERS))
 TWO_ENGINES_FLAT_RUNS := $(addprefix check-two-engines-flat-,$(TWO_ENGINES_FLAT_CORNERS))
 
 CHECK_TARGETS += check-two-engines check-two-engines-flat
-CHECK_TESTS += checks-test-two-engines checks-test-two-engines-flat
+CHECK_TESTS += checks-test-two-engines checks-test-two-engines-flat checks-test-two-engines-clock
 
 # Place two engines side by side from the abstract and join their chains
 check-two-engines-abut:
@@ -41,7 +42,8 @@ check-two-engines-flat: $(TWO_ENGINES_FLAT_RUNS)
 $(TWO_ENGINES_FLAT_RUNS): check-two-engines-flat-%: check-two-engines-% \
     $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
 	$(call run_check_session,scripts/two_engines_flat.tcl,two_engines_flat_$*,\
-	    $(FLAT_ENV) CORNER=$* TWO_ENGINES_NETLIST=$(TWO_ENGINES_NETLIST) TWO_ENGINES_DIR=$(TWO_ENGINES_DIR) \
+	    $(FLAT_ENV) ENGINE_SPEF=$(TWO_ENGINES_ENGINE_SPEF) CORNER=$* TWO_ENGINES_NETLIST=$(TWO_ENGINES_NETLIST) \
+	    TWO_ENGINES_DIR=$(TWO_ENGINES_DIR) \
 	    MODEL_CSV=$(TWO_ENGINES_MODEL_CSV) TOLERANCE_PS=$(TWO_ENGINES_TOLERANCE))
 
 # The abutment with one chain output moved 64 nm north, the chain with
@@ -68,5 +70,19 @@ checks-test-two-engines-flat: check-two-engines-FF
 	    TWO_ENGINES_DIR=$(CHECK_CASES)/two_engines_flat > $(CHECK_CASES)/two_engines_flat.txt 2>&1
 	grep 'at SS the models are optimistic beyond' $(CHECK_CASES)/two_engines_flat.txt
 
+# Flat two-engine timing on engine parasitics without the clk net, whose
+# root buffers then see a step at the port
+TWO_ENGINES_NO_CLOCK_SPEF = $(CHECK_CASES)/sae_engine_no_clock.spef
+
+checks-test-two-engines-clock: $(ENGINE_SPEF)
+	@mkdir -p $(CHECK_CASES)
+	@echo "test: flat two-engine timing on engine parasitics without the clk net"
+	awk '$$2 == "clk" && $$1 ~ /^\*[0-9]+$$/ && key == "" {key = $$1} $$1 == "*D_NET" && $$2 == key {skip = 1} \
+	    !skip {print} skip && $$1 == "*END" {skip = 0}' $(ENGINE_SPEF) > $(TWO_ENGINES_NO_CLOCK_SPEF)
+	! cmp -s $(ENGINE_SPEF) $(TWO_ENGINES_NO_CLOCK_SPEF)
+	! $(SUBMAKE) check-two-engines-flat-FF TWO_ENGINES_ENGINE_SPEF=$(abspath $(TWO_ENGINES_NO_CLOCK_SPEF)) \
+	    TWO_ENGINES_DIR=$(CHECK_CASES)/two_engines_no_clock > $(CHECK_CASES)/two_engines_no_clock.txt 2>&1
+	grep "so the clock port's wires are not annotated" $(CHECK_CASES)/two_engines_no_clock.txt
+
 .PHONY: check-two-engines-abut check-two-engines check-two-engines-flat checks-test-two-engines \
-    checks-test-two-engines-flat $(TWO_ENGINES_RUNS) $(TWO_ENGINES_FLAT_RUNS)
+    checks-test-two-engines-flat checks-test-two-engines-clock $(TWO_ENGINES_RUNS) $(TWO_ENGINES_FLAT_RUNS)

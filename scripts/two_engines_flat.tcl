@@ -56,6 +56,12 @@ dict for {bit pin} $east_pins {
     puts $channel "*D_NET [get_full_name $net] 0\n*CONN\n*I engine_west:act_out_$bit O\n*I engine_east:act_in_$bit I"
     puts $channel "*RES\n1 engine_west:act_out_$bit engine_east:act_in_$bit 0.001\n*END\n"
 }
+
+# Tie the clock port to both engines' clk pins the same way. Without it the
+# engines' root wires hang on an ideal port as bare capacitance, so the root
+# buffers see no wire delay and a step edge, 17 to 20 ps early at SS.
+puts $channel "*D_NET clk 0\n*CONN\n*P clk I\n*I engine_west:clk I\n*I engine_east:clk I"
+puts $channel "*RES\n1 clk engine_west:clk 0.001\n2 clk engine_east:clk 0.001\n*END\n"
 close $channel
 file rename -force $spef_file.tmp $spef_file
 
@@ -157,6 +163,22 @@ puts $channel [join {corner mode check bit model_slack flat_slack slack_differen
 set optimistic {}
 foreach mode $modes {
     read_sdc $out_dir/two_engines_${corner}_$mode.sdc
+
+    # Check that the clock reaches each engine's root buffers over its port wire
+    foreach engine {engine_west engine_east} {
+        foreach pin [get_pins -of_objects [get_nets $engine/clk]] {
+            if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            set wire [get_property $pin arrival_max_rise]
+            if {$wire < 0.5} {
+                error [format "flat two engines: the clock reaches %s %.2f ps after the port, so the clock\
+                    port's wires are not annotated" [get_full_name $pin] $wire]
+            }
+            puts [format "flat two engines: %s %s, clock port wire %.2f ps to %s" $corner $mode $wire \
+                [get_full_name $pin]]
+        }
+    }
     foreach check {max min} name {setup hold} {
         if {![dict exists $model $mode $name]} {
             error "flat two engines: $model_file has no $name rows in $mode"
