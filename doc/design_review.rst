@@ -6,9 +6,11 @@ began, by working concrete cases through it. Each row below is a fault that a ca
 showed, the fix that the specification now carries, and the test or run that
 covers it. The case numbers R1 to R9 come from the first review, S1 to S3 from a
 second review of the plan, D1 onward from the design work itself, G1 onward
-from a review of the clock-gating and bus-steering plan of release 1.1, and E1
-onward from a review of release 1.2's error-mask ECO plan, each made from the
-specification and the plan alone.
+from a review of the clock-gating and bus-steering plan of release 1.1, E1
+onward from a review of release 1.2's error-mask ECO plan, and N1 onward from
+a review of release 1.3's narrower engine floorplan, each made from the
+specification and the plan alone. Rows E7 and E19 name make targets of the
+ECO stage, which rebuild from release 1.2's commits.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +494,60 @@ specification and the plan alone.
      - Kept. The flops stand within 15 um of each other, and the other cells
        sit next to the nets that they read (x = 85 to 248 um).
      - Close-up picture in ``runs/eco-01``.
+   * - N1
+     - Each group-bus copy is held in a band 3 um wide over the spine's height.
+       In release 1.2.1 a copy's 192 um2 filled 57% of its band over a 112 um
+       spine. In a 62.6 um spine the same band is 102% full before any repair.
+     - high
+     - Each band is as wide as its copy's cells need at 57%, and never under
+       3 um (4.5 um in a 74.5 um spine).
+     - Engine placement and global route of the narrower outline
+       (``runs/floorplan-01``).
+   * - N2
+     - At 796 sites the spine's free rows take the cells at the end of global
+       placement at 29%, and the placer widens a target of 0.35 that is too low
+       to a uniform density, which packs the spine evenly at 0.42 to 0.44. The
+       buses overflowed global routing with the logic at 0.45 before.
+     - medium
+     - The spine is sized so that the placed cells fit at 0.35 (about
+       25,700 um2 of free rows). The tile is 820 sites wide and the spine
+       74.5 um tall.
+     - Engine global route with no overflow (``runs/floorplan-01``).
+   * - N3
+     - Pins on every M5 track put the via pads of neighbouring pins 2 nm apart
+       on M4 and M6, and a pin 0.084 um long lies under one M6 track, so only
+       every second pin can be entered from above. Global routing does not see
+       this.
+     - high
+     - Each pin reaches 0.256 um into the tile, so that the vias onto
+       neighbouring pins can stand at different heights, and the spare slots
+       are spread evenly between the pins. Pin access is judged by detailed
+       routing at both levels.
+     - Tile and engine detailed route of the narrower outline with no
+       violations at the pin edges (``runs/floorplan-01``).
+   * - N4
+     - Each tile row's broadcast takes 796 M6 tracks (group bus copy and write
+       bus) and the chain 259 more, against 562 in the 36 um band over the
+       tiles. Release 1.2.1 ran most of these along a 112 um spine, whose
+       tracks the narrower spine cuts by 44%, and at the SRAM columns M4 has
+       680 tracks against 716 wires in release 1.2.1.
+     - medium
+     - Judged on the engine's congestion map at the SRAM columns and the
+       spine's edges.
+     - Engine global route with no overflow (``runs/floorplan-01``).
+   * - N5
+     - The SRAMs snap to 2.16 um, which in a shorter spine puts an SRAM's
+       south edge (112.32 um) under an M8 strap, where the M7 straps end (the
+       via enclosure fault that the M8 offset avoids).
+     - medium
+     - The SRAMs stand on a 10.8 um step, the common step of their M4 pin grid
+       and the M8 straps, so both edges clear the straps in any spine.
+     - Sign-off DRC of the engine.
+   * - N6
+     - The first table had an illegal width (377.568 um), called 796 sites the
+       narrowest at 50% where 792 gives the same die, and compared with a
+       tile height that release 1.2.1 did not have.
+     - low
+     - The floorplan section was recomputed with the script's own snapping,
+       and the tile's width and pin plan change in one commit.
+     - Specification; tile floorplan stage.

@@ -533,26 +533,104 @@ to west, and its width is a multiple of 1.728 um, so that the chip's reserved
 M7 tracks (one in three, counted from the west edge) line up across abutted
 engines.
 
-The tile's outline is derived from its cell area. The core is the synthesized
-area with scan flops and a buffer on every port, plus 4% for growth, over the
-58% utilization target. The 58% is a floorplan figure: standard-cell area, taps
-included, over the core area after global placement and its repair, and the
-project's check holds the placed tile to it within 3 points. Routing adds the
-clock tree, hold buffers and the ECO, so the routed figure lies higher (61.3% in
-tile-03). Solved for a 3:2 engine with 4 um channels, a 48 um spine,
-2 um gaps and 5 um margins, this gives a tile 41.7 um wide, whose north edge
-cannot hold the tile's 1,077 pins at one pin every two tracks on M3 and M5. The
-tile is therefore made wider and lower until its pins fit, which gives a die of
-49.464 x 79.380 um (a core of 49.464 x 78.300 um with two rows of margin above
-and below). The engine is then 435.456 x 290.520 um (252 times 1.728 um wide,
-a ratio of 1.499), with channels of 4.1 um between tiles and 121 um between the
-tile rows. Of these, 4 um on each side are left without rows as routing channels
-for the buses that enter the tiles, because global routing overflowed at the
-spine's south edge with 2 um gaps, so the spine's rows are 113 um tall.
-The spine is taller than its logic needs, because the pin-bound tile row
-is shorter than the 3:2 outline allows. The south row stands in its native
-orientation and the north row is mirrored about the x axis (MX), so that both
-rows face the spine with their pin edges.
+The tile's core is derived from its placed cell area. Placement adds taps,
+port buffers and repair buffers to the synthesized cells (with every flop
+counted as its scan twin), 4.6% in release 1.2.1's tile (2,043.6 um2 to
+2,138 um2), so the core is the synthesized area grown by 4.6% over the 58%
+target, 3,686 um2. The 58% is a floorplan figure: standard-cell area, taps
+included, over the core area after global placement and its repair. The
+project's check holds the placed tile to 57.5% to 58.5%, and one row of the
+core is about 0.35 points. The height is the even row count nearest that
+area at the tile's width, so that the rails match in both orientations, and
+two rows of margin above and below the core keep the outer rails and their
+vias inside the die. Routing adds the clock tree, hold buffers and the ECO
+stage's repairs, so the routed figure lies higher.
+
+The tile's width comes from its pins and from the engine outline. The tile
+has 1,075 signal pins besides the clock, all on its spine edge on M3 and M5,
+clear of the M5 supply straps (0.5 um each, every 10.8 um), of 1 um at each
+corner and of the clock pin. At one pin every two tracks on both layers
+(0.072 um on M3, 0.096 um on M5) the narrowest tile that holds them is 916
+sites (49.464 um). With a pin on every M5 track (0.048 um) and every second
+M3 track, it is 652 sites (35.208 um). On neighbouring M5 tracks the via
+pads from M4 and M6 would touch, so each pin reaches 0.256 um into the tile
+(four M6 tracks), which lets the vias onto neighbouring pins stand at
+different heights, and the spare slots are spread evenly between the pins.
+
+The engine's width is eight tiles, seven channels of at least 4.1 um and
+5 um margins, rounded up to a multiple of 1.728 um. Its height is two tile
+rows, two 4 um routing gaps without rows beside the spine, the spine and the
+margins, and the 3:2 ratio fixes it from the width. A narrower tile is
+taller at 58%, so the spine gets less of the height. The spine must hold the
+engine level's cells and the four SRAMs with their pin gaps (4 x 22.4 x
+28 um, 2,504 um2). Global placement spreads the cells to a density of 0.35,
+because the buses overflowed global routing at the spine's south edge with
+the logic packed to 0.45. At the end of global placement release 1.2.1's
+engine level held 6,347 um2 of cells, and repair and routing took it to
+10,161 um2, so the spine needs about 25,700 um2 of free rows, which is a
+spine of about 74 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 17 11 19 12 16
+
+   * - Tile width
+     - Tile die
+     - Channels
+     - Engine die
+     - Spine rows
+     - Routed spine use
+   * - 35.208 um (652 sites)
+     - 35.208 x 105.84 um
+     - 12 um
+     - 376.704 x 251.10 um
+     - 20 um
+     - does not fit
+   * - 44.280 um (820 sites)
+     - 44.280 x 84.24 um
+     - 4.104 um
+     - 393.984 x 262.44 um
+     - 74.5 um
+     - 39%
+   * - 49.464 um (916 sites)
+     - 49.464 x 75.60 um
+     - 4.104 um
+     - 435.456 x 290.52 um
+     - 119.9 um
+     - 21%
+
+The narrowest pin-bound tile gives no 3:2 engine. A 3:2 outline would need
+channels of 17.9 um, and even at the 12 um cap the tile rows leave a spine of
+20 um. As the tile widens, the spine grows until the channels reach their
+4.1 um floor. The smallest die whose spine holds the placed cells at 0.35
+lies at 820 sites (44.28 um), whose pins need the denser plan (every M5
+track and every second M3 track give 1,377 slots for the 1,075 pins). The
+engine is then 393.984 x 262.44 um (228 times 1.728 um, a ratio of 1.5013),
+103,397 um2 against 126,508 um2, with a spine of 74.5 um between two 4 um
+gaps, and the tiles are 3,730 um2 each. At release 1.2.1's width of 49.464 um
+the engine stays 435.456 x 290.520 um, the tile at 58% is 75.6 um tall
+instead of 79.38 um (290 rows), and the spine grows from 112.3 um to
+119.9 um.
+
+The narrower outline is taken if both levels global-route with no overflow
+and their placed timing at SS, with scan flops, clock gates, OCV and
+uncertainty in, lies within 5% of the period. Otherwise the tile keeps its
+width of 49.464 um and reaches 58% by its height alone.
+
+The tile at 820 sites passed (58.1% placed, 52.2 ps of setup slack, clean
+detailed routing), but the engine around it did not. Global routing left 14%
+of the die over capacity, up to 191% at the west group-bus band and at the
+south tile row's pin edge, because the 74.5 um spine leaves the east-west
+buses 40% fewer tracks than a 119.9 um one and its logic is packed evenly.
+The engine therefore stays 435.456 x 290.520 um, and the tile is 916 sites by
+276 rows (49.464 x 75.60 um, 3,739.5 um2), which placed at 57.9% and gives a
+spine of 119.9 um. The run record is ``runs/floorplan-01``.
+
+The south row stands in its native orientation and the north row is mirrored
+about the x axis (MX), so that both rows face the spine with their pin edges.
+The 4 um gaps between the tile rows and the spine have no rows and serve as
+routing channels for the buses that enter the tiles, because global routing
+overflowed at the spine's south edge with 2 um gaps.
 
 The clock enters at the centre of the south edge, runs north to the spine centre,
 and branches east and west to the sixteen tile clock pins and the spine's own
@@ -564,8 +642,8 @@ own behind a delay line that places them at the tiles' mean flop arrival, and
 the spine's clock gates on a second tree with a delay line of its own (see
 Clock gating). The SRAM clock pins are taken off the clock net while the tree
 is built and joined to the nearest leaf of the free register tree afterwards,
-each through a buffer of its own. In the
-ECO, a register that captures an input port within 15 ps of setup slack, and
+each through a buffer of its own. In the flow's
+ECO stage, a register that captures an input port within 15 ps of setup slack, and
 whose own paths keep 100 ps, takes its clock through one more buffer (four
 dispatcher registers in release 1.0's layout, none in release 1.1's). The insertion cap of 595 ps and the skew
 cap of 100 ps are measured flat across both levels by the project's own check.
@@ -705,99 +783,14 @@ Every flop is a scan flop. Each tile has three chains of at most 2,000 flops, ea
 brought out as an engine chain, and the spine has eight. Shift runs at 100 MHz,
 and the clock gates pass the clock while ``scan_en`` is high.
 
-Error mask ECO
---------------
+Error mask
+----------
 
-Release 1.2 adds ``ERR_MASK`` (see the interface page) to release 1.1's routed
-engine as a functional ECO, so that the layouts already handed to integration
-change as little as the function allows. The tile does not change, and the
-engine's ports, pins, pin order, outline, placement and clock tree stay as in
-release 1.1, apart from the cells listed below.
-
-The activation chain's centre stage decodes the write as it decodes
-``ERR_CLEAR``, and six flops (``u_chain.err_mask_reg[5:0]``) hold the mask.
-They reset with the spine and load on a write. The mask in force in a cycle is
-the written value while a write is at the centre stage and the register
-otherwise, and the error register takes an event only where its mask bit is
-clear. The err register keeps its place, its clock and its output path, so the
-``err`` output budget is unchanged. Only its input cone changes.
-
-The ECO is a stage of its own on release 1.1's final database, which it reads
-and never writes. It runs these steps:
-
-#. Synthesize the patched RTL with release 1.1's synthesis script.
-#. Find the registers whose input cones change: the err register and the six
-   new flops. Register names match between the two netlists, gate and net names
-   do not. The step stops if a register of the layout is missing from the new
-   netlist.
-#. Copy each cone from the new netlist into the database, gate by gate from the
-   register back. A cone net takes a standing net of the layout instead of
-   more gates where the two are proved equal: either a standing gate of the
-   same function reads the same nets (buffers looked through), or the two nets
-   depend on the same registers and ports, at most 18 of them, and agree on
-   every pattern of those. Random patterns (2,048 on both netlists) only
-   propose the candidates. A standing net may also be taken inverted, through a
-   new inverter. A layout net qualifies only if it drives at most eight loads
-   through its buffers, because the reset tree slowed down by 80 ps when the
-   new logic loaded its first stage in a trial. Register outputs and ports are
-   taken as they are, a port behind its own buffer.
-#. Remove the gates of the err register's old cone that nothing else reads.
-#. Lock every standing cell, lift the fill, place each new cell at the mean of
-   the cells that it connects to, and legalize the new cells alone.
-#. Join each new flop to the nearest leaf of the spine's free register tree and
-   stitch the flops into the nearest spine chain, behind a buffer of their own.
-#. Size and buffer the new logic, with every standing cell and net held.
-#. Put back the fill that no new cell covers, fill the rest, route the changed
-   nets incrementally and in detail, then write the database, netlist, GDS and
-   views.
-
-The equivalence check of sign-off proves the result against the patched RTL's
-netlist. The plan's figures come from a trial of the stage on the clean
-rebuild of release 1.1 and are the ECO's goals in its sign-off configuration.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 68
-
-   * - Item
-     - Plan
-   * - New registers
-     - ``u_chain.err_mask_reg[5:0]``, scan flops (``SDFHx1``) on ``clk``,
-       reset with the err register from the spine's reset stage
-   * - Clock
-     - The nearest leaves of the free register tree:
-       ``clknet_leaf_113_clk_spine_head`` grows from 23 to 28 sinks and
-       ``clknet_leaf_141_clk_spine_head`` from 21 to 22. Each leaf's delay
-       grows by a few ps, well inside the 100 ps skew cap (44.2 ps flat in
-       release 1.1). Hold into every sink of both leaves is timed at FF by
-       sign-off.
-   * - Place of the new cells
-     - Free sites of the spine near the chain's centre stage and the err
-       register. The flops stand at about x = 159 to 174 um, y = 137 to 145 um,
-       and the other new cells between x = 85 and 248 um, y = 110 and 151 um,
-       next to the nets that they read.
-   * - Scan
-     - After ``u_block_stage.rf_wr_data[53]``, the nearest register on the free
-       tree with one scan successor, through one buffer. That is chain 51,
-       which grows from 1,179 to 1,185 flops, under the cap of 2,000.
-   * - Cells added
-     - 70: 63 gates of the new netlist (27 inverters, 10 of them taking a
-       standing net inverted), 6 flops and the scan buffer. The repair added
-       none. Goal at most 76, which leaves room for six hold buffers.
-   * - Cells removed
-     - 6 gates of the err register's old cone
-   * - Cells moved or resized
-     - None. Goal 0 moved.
-   * - Fill
-     - 104 fill and decap cells under the new cells are removed and 153 smaller
-       ones fill the gaps. The frozen check does not count fill.
-   * - Nets rerouted
-     - 153 nets change pins. The router also rips up neighbours, 732 nets in
-       all. Goal at most 1,000.
-   * - Timing
-     - No new exception. The new logic's worst path runs from ``engine_id``
-       through the configuration decode and the mask to the err register.
-   * - Frozen table
-     - Keeps ports, pins, pin order, outline, placement and the clock tree.
-       Placement excepts the 6 removed gates, and the clock tree the 6 added
-       flops. Logic, netlist and the base layers change with the function.
+The activation chain's centre stage decodes an ``ERR_MASK`` write (see the
+interface page) as it decodes ``ERR_CLEAR``, and six flops
+(``u_chain.err_mask_reg[5:0]``) hold the mask. They reset with the spine and
+load on a write. The mask in force in a cycle is the written value while a
+write is at the centre stage and the register otherwise, and the error register
+takes an event only where its mask bit is clear. Release 1.2 added the mask as
+a functional ECO on release 1.1's routed engine, and release 1.3 builds it from
+the RTL with the rest of the engine.
