@@ -5,11 +5,14 @@ The specification's floorplan section derives a narrower engine from a tile
 of 820 sites (44.28 um) with a pin on every M5 track and every second M3
 track, 308 rows tall at 58%, in an outline of 393.984 x 262.44 um (103,397 um2
 against 126,508 um2) with a spine of 74.5 um. The attempt was built from the
-RTL of release 1.3 (commit ``9907261`` with the tile's width and pin plan
-changed in a branch of its own) in a separate build folder, through the tile's
-whole flow and the engine's global route, with the review's fixes in (bands as
-wide as their cells need at 57%, SRAMs on a 10.8 um step, pins 0.256 um deep
-with the spare slots spread evenly). Release 1.2.1's outline, with the tile at
+RTL of release 1.3 at commit ``7151857`` (the tile's 58% floorplan,
+the bands as wide as their cells need at 57% and the SRAMs on a 10.8 um step)
+in a separate build folder, through the tile's whole flow and the engine's
+global route. The tile's settings differed from the kept ones in
+``tile_sites`` (820), ``pin_track_step`` (``{M3 2 M5 1}``), and in the pin
+loop of the tile's floorplan, which placed each pin with ``-pin_size`` 0.256 um
+deep (0.018 um wide on M3, 0.024 um on M5) at slot index ``i * slots / pins``,
+so that the spare slots fell evenly between the pins. Release 1.2.1's outline, with the tile at
 58% by its height alone, was built beside it from the same RTL.
 
 The narrower tile is sound. It placed at 58.1% with 52.2 ps of setup slack
