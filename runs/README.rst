@@ -220,6 +220,30 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - not routed
      - not routed
      - no layout change; tile models on sign-off's extraction, clock port annotated in the flat two-engine check
+   * - floorplan-01, tile at 820 sites
+     - routing and ECO
+     - +52.2 (placement), +36.8 (flow)
+     - 0
+     - not timed
+     - 1 edge, 1 track
+     - 0
+     - 58.1% at placement, 44.28 x 84.24 um
+   * - floorplan-01, engine at 393.984 x 262.44 um
+     - global route
+     - +59.6 (placement), +1.0 (clock tree)
+     - 0
+     - not timed
+     - 14% of the die
+     - not routed
+     - GRT-0116, congestion at the west group-bus band and the south pin edge
+   * - floorplan-01, engine at 435.456 x 290.52 um
+     - global route
+     - +63.9 (placement), -2.6 (global route)
+     - -2.6
+     - not timed
+     - 0
+     - not routed
+     - tile at 916 sites by 276 rows, 57.9% at placement
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.
