@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. Setup slack is at SS with
 5% derates and 30 ps of uncertainty, hold at FF. Placement figures use ideal
 clocks. Area is the standard-cell area of the level, macros excluded. tile-02,
-tile-04, engine-07, tile-05, engine-08 and eco-01 were made in clean build folders; the runs between them
+tile-04, engine-07, tile-05, engine-08, eco-01, tile-06 and engine-09 were made in clean build folders; the runs between them
 took over the stages whose input keys had not changed from the build before
 them, as each record says. Setup and hold of the routed runs are sign-off's.
 
@@ -244,6 +244,30 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - 0
      - not routed
      - tile at 916 sites by 276 rows, 57.9% at placement
+   * - tile-06
+     - routing and ECO
+     - +65.1
+     - 0
+     - +7.7
+     - 1 edge, 1 track
+     - 0
+     - 2,286 um2, 13,328 cells, 57.9% at placement
+   * - engine-09, clean rebuild of 0860fe0
+     - sign-off
+     - +11.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - clocks check failed: a skewed port register 54.4 ps from the mean
+   * - engine-09
+     - routing and ECO
+     - +12.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,513 um2, 84,727 cells
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.
