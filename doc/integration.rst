@@ -47,12 +47,13 @@ missing or empty.
      - The pin order page, written from the final layout after its pins were
        checked against the abstract.
 
-Release 1.1 keeps release 1.0's outline, abstract pins and pin order page. Its
-netlists, parasitics, timing models, constraints and GDS are new, because the
-engine and the tile now gate their quiet register banks. The engine burns
-109.8 mW on the sustained workload at SS by sign-off's estimate, against
-136.7 mW in release 1.0, so a row of 64 engines draws about 7.0 W in place of
-8.7 W.
+Release 1.3 keeps the outline, abstract pins and pin order page of releases
+1.0 to 1.2.1, so an engine of release 1.3 drops into the same array. Every
+other view is new, because both levels were built again from RTL: the tile is
+shorter (75.6 um in place of 79.38 um), the engine's spine logic was placed
+and routed anew, and the error mask is part of the RTL. The engine burns
+110.4 mW on the sustained workload at SS by sign-off's estimate, so a row of
+64 engines draws about 7.1 W.
 
 The netlist's SDC files name the engine's own register that serves as the
 reference of its port budgets, so you can use them only with the engine's
@@ -136,8 +137,7 @@ each budget. Setup budgets take its late arrival and hold budgets its early
 one, both with the derates, at inputs and outputs alike. This is how sign-off
 times the netlist, and it removes no clock reconvergence pessimism between
 that register and the others. The arrivals are read from the routed engine
-with its hand-off parasitics, a session per corner. On the ECO engine of this
-build, whose layout is identical to that of the release 1.2 clean rebuild,
+with its hand-off parasitics, a session per corner. On the release 1.3 build
 they are:
 
 .. list-table::
@@ -148,22 +148,19 @@ they are:
      - Late arrival (setup)
      - Early arrival (hold)
    * - SS
-     - 413.30 ps
-     - 361.96 ps
+     - 421.16 ps
+     - 368.56 ps
    * - TT
-     - 308.10 ps
-     - 267.81 ps
+     - 312.38 ps
+     - 274.25 ps
    * - FF
-     - 247.05 ps
-     - 215.34 ps
-
-Sign-off picks another register at the same mean arrival. At SS its arrivals
-are 413.23 ps and 362.06 ps, within 0.1 ps of those above.
+     - 250.82 ps
+     - 219.64 ps
 
 ``make handoff-model-check`` times one engine from the hand-off models with
 these files, in both modes at SS and FF, and compares the worst setup and hold
 slack of each port group with sign-off's timing of the extracted netlist
-(``HANDOFF_SIGNOFF``, by default the ECO engine's run of ``make signoff``).
+(``HANDOFF_SIGNOFF``, by default the engine's run of ``make signoff``).
 Sign-off's facts list only the worst path of each endpoint, so the check
 times the routed engine again, a session per mode and corner, with sign-off's
 own parasitics, libraries and constraints, and takes each port's worst slack
@@ -173,9 +170,9 @@ facts that starts or ends at a port within 0.5 ps, and a group fails outside
 failing on a ``wgt_ready`` budget moved by 20 ps and on a copy of sign-off's
 facts with one port line moved by 20 ps.
 
-Against the sign-off run of the release 1.2 clean rebuild, the session
-reproduces all 3,683 port lines at SS and 3,999 at FF of the functional mode
-within 0.001 ps, and 4,032 and 3,999 lines of scan shift the same way. The
+Against the sign-off run of the release 1.3 build, the sessions reproduce all
+3,710 port lines at SS and 3,937 at FF of the functional mode within
+0.001 ps, and 3,963 and 3,937 lines of scan shift the same way. The
 functional mode reads (models / sign-off, ps):
 
 .. list-table::
@@ -188,74 +185,64 @@ functional mode reads (models / sign-off, ps):
      - FF setup
      - FF hold
    * - Chain inputs
-     - 292.5 / 289.5
-     - 70.8 / 75.0
-     - 422.8 / 421.4
-     - 30.5 / 35.3
+     - 285.3 / 283.5
+     - 68.9 / 70.5
+     - 420.8 / 419.0
+     - 32.5 / 34.2
    * - Chain outputs
-     - 109.0 / 114.1
-     - 243.4 / 239.8
-     - 304.4 / 307.4
-     - 141.6 / 137.3
+     - 90.3 / 93.2
+     - 274.9 / 273.6
+     - 304.6 / 307.1
+     - 164.4 / 162.9
    * - Weight inputs
-     - 26.8 / 29.1
-     - 66.1 / 69.4
-     - 184.8 / 188.9
-     - 33.9 / 35.3
+     - 5.3 / 12.3
+     - 61.2 / 61.2
+     - 177.4 / 182.7
+     - 31.7 / 31.3
    * - ``wgt_ready``
-     - 189.4 / 194.3
-     - 183.3 / 180.2
-     - 300.6 / 303.1
-     - 98.5 / 94.3
+     - 145.9 / 148.2
+     - 223.6 / 221.8
+     - 275.7 / 278.0
+     - 119.6 / 117.9
    * - ``res_ready``
-     - 30.4 / 34.5
-     - 80.1 / 87.4
-     - 232.4 / 236.5
-     - 32.6 / 41.7
+     - 60.9 / 69.1
+     - 76.8 / 78.0
+     - 249.6 / 251.5
+     - 35.6 / 36.5
    * - Result outputs
-     - 130.2 / 134.9
-     - 131.6 / 127.8
-     - 280.5 / 283.3
-     - 70.4 / 66.2
-   * - ``rst_n``, ``engine_id``, ``scan_in``
-     - 22.7 / 27.6
-     - 78.3 / 80.0
-     - 252.0 / 255.5
-     - 35.8 / 37.3
+     - 103.0 / 106.1
+     - 146.8 / 145.0
+     - 278.4 / 280.7
+     - 81.4 / 79.7
+   * - ``rst_n``, ``engine_id``, ``scan_en``, ``scan_in``
+     - 55.2 / 60.8
+     - 66.0 / 65.8
+     - 277.2 / 279.3
+     - 37.0 / 36.7
    * - ``err``, ``scan_out``
-     - 130.3 / 135.3
-     - 156.8 / 153.4
-     - 320.5 / 323.3
-     - 83.2 / 79.0
+     - 119.8 / 123.1
+     - 145.2 / 143.7
+     - 308.8 / 311.1
+     - 74.5 / 72.7
 
-Shift gives the same hold slacks, and setup slacks 5.40 to 5.55 ns larger (the
-longer period less the larger budgets) with the same differences. The check
-passes 59 of its 64 group comparisons. The hold of ``res_ready`` fails in both
-modes at both corners, and the setup of the chain outputs at SS fails in the
-functional mode by 0.04 ps, while in shift the 3% bar covers it.
-
-The models read the outputs about 4 ps late at both corners, so output setup
-is 2.6 to 5.0 ps low and output hold 3.1 to 4.3 ps high. The cause is the
-driver on ``clk``. Sign-off drives the routed clock net, whose root wire slows
-the edge from 61 ps at the pin to 72 ps at the first buffer, while the models
-show that net as a pin capacitance alone. On the path to ``act_out_data[71]``
-at SS, the driver takes 33.1 ps in sign-off and 25.3 ps on the models, and the
-models' clock-to-output arc, which matches flat timing within 1 ps from an
-ideal edge, then adds 12.9 ps more than the routed tree does after a real
-driver, so the output is 5.1 ps late. The reference arrivals, the uncertainty
-and the derates are the same on both sides, and the output pin's own
-capacitance is counted as the Liberty check counts it. The same holds for the
-driver on ``res_ready``, which takes 24.0 ps in sign-off against 18.4 ps on the
-models at SS, so its hold reads 7.3 ps low at SS and 9.0 ps low at FF. A
-Liberty pin has no resistance, so the models cannot show either effect, and
-the check does not correct them.
+The check passes 65 of its 68 checks. The three input groups' setup at SS in
+the functional mode reads 5.6 to 8.1 ps low on the models, against a bar of
+5 ps, so the models are pessimistic there. Their setup arcs match flat timing
+within 0.1 ps at every slew of their tables, and every input pin holds its
+port net's whole capacitance (14.2 fF of wire and 2.3 fF of the first buffer
+on ``clk``). The difference lies in the port driver. Sign-off's driver sees
+the routed net, while on the models it sees the pin's lumped capacitance,
+and the models' arcs also hold the wire's own delay from the pin, so behind a
+driver that wire counts twice. In release 1.2.1 this showed as 24.0 ps of
+driver delay on ``res_ready`` in sign-off against 18.4 ps on the models at
+SS. A Liberty pin has no resistance, so the models cannot show the effect,
+and the check does not correct them.
 
 Two engines that abut pass a chain word from one's east register to the next
 one's west register, so this path is the only timing arc between engines.
 ``make checks`` places two engines from the abstract, checks that all 259 chain
 pins meet across the shared edge, and times the chain from the models with both
-``clk`` pins on one chip clock. With the models of release 1.2.1 on release
-1.2's layout (models-01) it reads:
+``clk`` pins on one chip clock. With the release 1.3 models it reads:
 
 .. list-table::
    :header-rows: 1
@@ -267,36 +254,38 @@ pins meet across the shared edge, and times the chain from the models with both
      - East clock may be earlier by
      - East clock may be later by
    * - SS
-     - +263.3 ps
-     - +341.5 ps
-     - 263.3 ps
-     - 341.5 ps
+     - +232.9 ps
+     - +390.7 ps
+     - 232.9 ps
+     - 390.7 ps
    * - TT
-     - +467.2 ps
-     - +244.8 ps
-     - 467.2 ps
-     - 244.8 ps
+     - +447.7 ps
+     - +284.1 ps
+     - 447.7 ps
+     - 284.1 ps
    * - FF
-     - +575.4 ps
-     - +189.6 ps
-     - 575.4 ps
-     - 189.6 ps
+     - +568.9 ps
+     - +218.5 ps
+     - 568.9 ps
+     - 218.5 ps
 
 In shift, setup has 9 ns more. Over all corners, a neighbour's clock may arrive
-up to 263.3 ps earlier (setup at SS) or 189.6 ps later (hold at FF) than its west
-neighbour's. Keep the skew of your clock distribution between neighbours well
-inside that window.
+up to 232.9 ps earlier (setup at SS) or 218.5 ps later (hold at FF) than its
+west neighbour's. Keep the skew of your clock distribution between neighbours
+well inside that window.
 
 The same two-engine path, timed flat from both engines' extracted netlists with
-all 32 tiles annotated, gives a worst setup slack 3.7 ps better than the models
-at SS (+267.0 ps) and 2.7 ps better at FF, and a worst hold slack 2.5 ps better
-at SS and 2.1 ps better at FF. Per bit, the models' setup slack lies 3.5 to
-9.5 ps below flat timing at SS. The project's Liberty check holds every
-boundary arc of the engine's models to flat timing within 5 ps or 3%. On the
-functional ports the models lie within 0.2 ps on every setup and hold check
-and within 1.1 ps on every clock-to-output arc. The scan ports, whose paths
-begin or end on flops inside the tiles, lie within 2.7 ps, because the models
-time the tiles from the tile's own models, as sign-off does.
+all 32 tiles annotated and the clock port's wires joined to both engines,
+gives a worst setup slack 1.2 ps better than the models at SS (+234.1 ps) and
+0.5 ps better at FF, and worst hold slacks within 1.3 ps of the models'. Per
+bit, the models' setup slack lies 0.7 to 7.0 ps below flat timing at SS, and
+their hold slack up to 3.2 ps above it. The longer the east engine's input
+wire, the larger the difference, because the west engine's model drives that
+wire as a lumped capacitance. The project's Liberty check holds every
+boundary arc of both levels' models to flat timing within 5 ps or 3%. The
+engine's models lie within 0.11 ps on every setup and hold check, within
+1.35 ps on every clock-to-output arc and within 0.01 ps on the clock latency,
+and the tile's within 0.67 ps.
 
 Clock, reset and power-up
 -------------------------
@@ -318,56 +307,32 @@ block and the first weight beat. Address it to the engine's ID or broadcast it.
 Scan
 ----
 
-The engine has 56 scan chains of at most 1,185 flops: chains 3t to 3t+2 run
+The engine has 56 scan chains of at most 1,179 flops: chains 3t to 3t+2 run
 through tile t, and chains 48 to 55 through the spine. ``scan_en`` high selects
 shift and lets every clock gate pass the clock, so the chains run through the
 gated banks as through any other. Shift at 100 MHz. The scan flop of
 the kit has only an inverted output, so each chain inverts the data once per
 flop. ``make checks`` shifts a pattern through every chain of the final netlist.
 
-Release 1.2 and the error mask
-------------------------------
+The error mask
+--------------
 
-Release 1.2 adds the write-only register ``ERR_MASK`` at address 0x02 (see the
-interface page). Each of its bits keeps one event class of the Errors table
-off ``err``, so that firmware can silence a known class on the shared error
-line while it looks for another. A masked event still takes its action. The
-engine has no port more, and with ``ERR_MASK`` at 0, its value after reset, it
-behaves as release 1.1 did: release 1.1's bench gives the same result and the
-same end cycle in each of its runs on release 1.2's RTL and netlists.
+The write-only register ``ERR_MASK`` at address 0x02 (see the interface page)
+keeps each event class of the Errors table off ``err`` by one bit, so that
+firmware can silence a known class on the shared error line while it looks
+for another. A masked event still takes its action. With ``ERR_MASK`` at 0,
+its value after reset, the engine behaves as release 1.1 did: release 1.2.1's
+bench, which never writes the mask, runs in lockstep with release 1.1's RTL
+with no difference at any port in any cycle of its twelve runs.
 
 Keep a copy of each engine's mask in firmware, since the register cannot be
 read back. Write it again after any reset of an engine, because reset clears
 it and an engine in reset ignores configuration words. A broadcast write
 reaches engine k three cycles after engine k-1, so the last of 64 engines
 takes it 191 cycles after the first. Masking bit 3 or 4 hides a stopped weight
-stream, which then shows only as ``wgt_ready`` held low.
-
-The change was made as an ECO on release 1.1's routed engine. The tile is
-unchanged, and so are the engine's outline, pins, pin order page, placement
-of every standing cell and clock tree, apart from six added flops. These
-views change:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - File
-     - Change
-   * - ``sae_engine.gds``, ``sae_engine.v``, ``sae_engine_*.spef``
-     - The ECO's cells and wires
-   * - ``sae_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Written again from the ECO's layout. Pin capacitances are unchanged,
-       and arcs move with the rerouted wires.
-   * - Scan chains
-     - The six mask flops join spine chain 51, which grows from 1,179 to
-       1,185 flops.
-       Patterns of release 1.1 no longer fit that chain. Reset the engine
-       after a scan test before it runs functionally, since the mask holds
-       shifted data.
-
-The abstract ``sae_engine.lef``, the constraints, the pin order page and
-every view of ``sae_tile`` are as in release 1.1.
+stream, which then shows only as ``wgt_ready`` held low. Reset the engine
+after a scan test before it runs functionally, since the mask holds shifted
+data.
 
 The typical-only SRAM model
 ---------------------------
