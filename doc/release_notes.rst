@@ -18,6 +18,13 @@ they stood when it was made.
      - Clean rebuild of
      - Runs
      - Change
+   * - 1.3
+     - ``ca148f2``
+     - ``0d01612``
+     - floorplan-01, tile-06, engine-09, models-02
+     - Both levels built again from RTL with ``ERR_MASK``, the tile at 58%,
+       a narrower engine tried and dropped, tile models on sign-off's
+       extraction
    * - 1.2.1
      - ``ae6a7eb``
      - ``6d2b47c``
@@ -41,6 +48,97 @@ they stood when it was made.
      - ``b21a09f``
      - tile-04, engine-07
      - First release of the tile and the engine
+
+Release 1.3
+-----------
+
+Release 1.3 builds both levels again from RTL. The error-mask register of
+release 1.2 is now part of the RTL and the bench, and the ECO's stage,
+configurations, make rules and patches have left the project. Releases 1.2
+and 1.2.1, which the ECO built, still rebuild from their own commits
+(``5803a51`` and ``ae6a7eb``) with ``make signoff``.
+
+The tile's core is derived from its placed cell area at 58%, 276 rows of 916
+sites in place of release 1.0's 290 rows, and places at 57.9% (tile-06). The
+specification's floorplan section works out a narrower engine from a denser
+pin plan: 820-site tiles 84.24 um tall and an engine of 393.984 x 262.44 um
+(103,397 um2, 18% less). A review from the specification alone found six
+faults in that plan (N1 to N6 in the review table), which were fixed before
+layout. The narrower tile routed clean, but the engine failed global routing
+with 14% of the die over capacity (floorplan-01), so the engine keeps its
+outline and the tile reaches 58% by its height alone.
+
+The tile's Liberty models are written from its final DEF on sign-off's
+extraction, with every input check retimed at each point of its slew axis, as
+the engine's were in release 1.2.1, and every input pin of both levels' models
+is checked against its port net (models-02). The flat two-engine check joins
+the clock port's wires to both engines, which closed most of the per-bit gap
+between the models and flat timing that release 1.2.1 listed.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``0860fe0``
+failed sign-off's clocks check on one register that the ECO stage had clocked
+later (54.4 ps from the port registers' mean, against 50 ps). The stage now
+keeps such a register inside the window (engine-09). The same target on a
+clean clone of commit ``0d01612`` gave ``SIGNOFF PASS sae_tile: 27 passed``
+and ``SIGNOFF PASS sae_engine: 29 passed``, built the hand-off folder (18
+views) and passed every project check, and ended ``failed:
+model-constraints`` (65 of 68 checks within the bar) after 108 minutes. Its record is commit ``ca148f2``, which is release
+1.3. On that build, ``signoff run --release`` from commit ``ca148f2`` gave
+``SIGNOFF PASS sae_tile: 28 passed`` and ``SIGNOFF PASS sae_engine: 30 passed``
+(``runs/reports/sae_*_release_1.3.txt``). Later commits change only documents,
+run records, report excerpts and ``signoff/pending``, which lists the model
+constraints check's three misses. To rebuild release 1.3, check out commit
+``ca148f2`` and run ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2.1 (tile-05, eco-01)
+     - Release 1.3 (tile-06, engine-09)
+   * - Tile die (um), area (um2)
+     - 49.464 x 79.38, 3,926.5
+     - 49.464 x 75.60, 3,739.5
+   * - Tile utilization at placement, routed
+     - 55.2%, 60.1%
+     - 57.9%, 63.1%
+   * - Engine die (um), area (um2)
+     - 435.456 x 290.520, 126,509
+     - 435.456 x 290.520, 126,509
+   * - Engine spine rows (um), core area (um2), cell area (um2)
+     - 112.3, 47,673, 10,161
+     - 119.9, 50,882, 10,513
+   * - Tile setup at SS, hold at FF (ps)
+     - +57.1, +6.1
+     - +65.1, +7.7
+   * - Engine setup at SS, hold at FF (ps)
+     - +27.6, +9.3
+     - +12.3, +10.2
+   * - Workload power at SS (mW)
+     - 109.9
+     - 110.4
+   * - Static drop, tile and engine (%)
+     - 0.43, 1.02
+     - 0.38, 1.02
+   * - Engine clock latency at SS, skew (ps, sign-off)
+     - 388, 40.2
+     - 394.8, 61.5
+   * - Flat setup at SS, hold at SS and FF (ps, sign-off's extraction)
+     - +24.5, +24.2, +6.1
+     - +22.5, +23.4, +7.7
+   * - Flat clock insertion, skew at SS (ps)
+     - 444.5, 45.1
+     - 468.7, 67.2
+   * - Worst model error, tile and engine, at SS (ps)
+     - 7.2, 2.7
+     - 0.67, 1.35
+   * - Two engines from the models, setup at SS, hold at FF (ps)
+     - +263.3, +189.6
+     - +232.9, +218.5
+   * - Model constraints check
+     - 59 of 64 within
+     - 65 of 68 within
 
 Release 1.2.1
 -------------

@@ -102,3 +102,13 @@ setup path at SS now runs from the weight stream's input port
 (``u_dispatch.tail_dup[2]``), at +12.3 ps against +27.6 ps in eco-01. The
 flow repairs setup to 15 ps at its own extraction, and this run's ECO stage
 ended at +9.0 ps.
+
+Release
+-------
+
+On the build of the second clean rebuild, ``signoff run --release`` from
+commit ``ca148f2`` gave ``SIGNOFF PASS sae_tile: 28 passed`` and
+``SIGNOFF PASS sae_engine: 30 passed`` (``reports/sae_*_release_1.3.txt``).
+The project's checks on that build passed (``reports/checks_1.3.txt``), and
+the model constraints check passed 65 of its 68 checks, missing the three
+input groups' setup at SS by 5.6 to 8.1 ps.
