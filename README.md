@@ -124,9 +124,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's function checks with mutants at both levels, takes the tile through
 placement with an equivalence proof, runs the early checks of both levels,
 and places the engine and holds it to the floorplan targets. On a clean clone
-of commit `0860fe0`, with an empty `HOME`, it took 12 minutes 52 seconds on
-15 cores beside the clean rebuild. Later commits change the engine's ECO
-stage, which CI does not reach, and documents.
+of commit `b03271f`, with an empty `HOME`, it took 11 minutes 55 seconds on
+15 cores (12 minutes 52 seconds on `0860fe0`, beside the clean rebuild).
 
 You need the installed `signoff` command, which is the project's sign-off
 tool, the synthesis, layout, simulation and equivalence tools, OpenROAD,
