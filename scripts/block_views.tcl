@@ -48,46 +48,7 @@ if {$corner eq "SS"} {
 }
 puts "views: $view_name written from [file tail $layout] on $parasitics"
 
-# Read each input's slew axis from the stock model
+# Write the slew axes of the input checks, which sign-off's timer fills in
 set axes_file $stock_dir/axes_[string tolower $corner].txt
 exec $python [file dirname [file normalize [info script]]]/model_slew.py axes \
     --lib $stock_dir/$view_name.lib --out $axes_file >@ stdout 2>@ stderr
-set axes [dict create]
-set handle [open $axes_file]
-while {[gets $handle line] >= 0} {
-    set fields [split [string trim $line] " "]
-    dict set axes [lindex $fields 0] [lrange $fields 1 end]
-}
-close $handle
-set points [llength [lindex [dict values $axes] 0]]
-dict for {name axis} $axes {
-    if {[llength $axis] != $points} {
-        error "views: $name has [llength $axis] slew points, not $points"
-    }
-    if {[get_ports -quiet $name] eq ""} {
-        error "views: no port $name"
-    }
-}
-
-# Time every input at each point of its own axis
-# Each input's slack depends on its own slew only, so one pass serves all
-# inputs at the same point of their axes.
-set slacks_file $stock_dir/slacks_[string tolower $corner].csv
-set channel [open $slacks_file.tmp w]
-puts $channel "slew,port,max_rise,max_fall,min_rise,min_fall"
-for {set point 0} {$point < $points} {incr point} {
-    dict for {name axis} $axes {
-        set_input_transition [lindex $axis $point] [get_ports $name]
-    }
-    dict for {name axis} $axes {
-        set port [get_ports $name]
-        set row [list [lindex $axis $point] $name]
-        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-            lappend row [get_property $port $property]
-        }
-        puts $channel [join $row ,]
-    }
-}
-close $channel
-file rename -force $slacks_file.tmp $slacks_file
-puts "views: [dict size $axes] inputs timed at $points slews each, $slacks_file"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Data-slew axis of a block model's input checks
+# Slew axes of a block model's input checks
 
 import argparse
 import csv
@@ -13,7 +13,7 @@ INDEX = re.compile(r'^\s*index_(\d)\("([^"]*)"\);')
 TIMING_TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;')
 RELATED = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;')
 TABLE = re.compile(r'^\s*(rise|fall)_constraint\((\w+)\)\s*\{')
-CHECKS = {"setup_rising": "max", "hold_rising": "min"}
+CHECKS = ("setup_rising", "hold_rising")
 
 
 class ModelError(Exception):
@@ -49,6 +49,11 @@ def data_axis(template, name):
     if variables.get(1) != "related_pin_transition" or variables.get(2) != "constrained_pin_transition":
         raise ModelError(f"template {name} is not related by constrained transition: {variables}")
     return template["indices"][2]
+
+
+def clock_axis(template, name):
+    data_axis(template, name)
+    return template["indices"][1]
 
 
 # Walk every input check on the clock and hand each table to the visitor
@@ -96,34 +101,44 @@ def write_axes(args):
         lines = handle.readlines()
     templates = read_templates(lines)
     axes = {}
+    clocks = set()
 
     def visit(pin, timing_type, edge, template, rows):
         axis = data_axis(templates[template], template)
-        if any(len(row) != len(axis) for row in rows):
+        if len(rows) != len(clock_axis(templates[template], template)) or any(len(row) != len(axis) for row in rows):
             raise ModelError(f"{pin} {timing_type} {edge}: table does not fit {template}")
         if axes.setdefault(pin, axis) != axis:
             raise ModelError(f"{pin}: checks on different slew axes")
+        clocks.add(tuple(clock_axis(templates[template], template)))
         return None
 
     walk_checks(lines, args.clock, visit)
     if not axes:
         raise ModelError(f"{args.lib}: no input checks on {args.clock}")
+    if len(clocks) != 1:
+        raise ModelError(f"{args.lib}: the input checks use {len(clocks)} clock-slew axes, not one")
     with open(args.out, "w") as handle:
+        handle.write(" ".join(["@clock", args.clock] + [repr(value) for value in next(iter(clocks))]) + "\n")
         for pin, axis in sorted(axes.items()):
             handle.write(" ".join([pin] + [repr(value) for value in axis]) + "\n")
     print(f"model: {len(axes)} inputs with checks on {args.clock} in {args.lib}")
 
 
-def read_slacks(path):
+def read_checks(path):
+    """Slacks of every input at every clock slew and data slew, and the period"""
     slacks = {}
+    periods = set()
     with open(path) as handle:
         for row in csv.DictReader(handle):
+            periods.add(float(row["period"]))
             for key in ("max_rise", "max_fall", "min_rise", "min_fall"):
                 value = row[key]
                 if value in ("", "INF", "-INF"):
                     continue
-                slacks[(row["port"], key, float(row["slew"]))] = float(value)
-    return slacks
+                slacks[(row["port"], key, float(row["clock_slew"]), float(row["slew"]))] = float(value)
+    if not slacks or len(periods) != 1:
+        raise ModelError(f"{path}: no timed slack, or not one clock period")
+    return slacks, periods.pop()
 
 
 def format_rows(rows, indent):
@@ -131,24 +146,37 @@ def format_rows(rows, indent):
     return [f"{indent}values({text.lstrip()});\n"]
 
 
-def apply_slacks(args):
+def apply_checks(args):
     with open(args.lib) as handle:
         lines = handle.readlines()
     templates = read_templates(lines)
-    slacks = read_slacks(args.slacks)
+    slacks, period = read_checks(args.checks)
     changed = 0
     largest = (0.0, "")
 
-    # Keep the clock-slew rows of the writer and time every data-slew column
+    # Every point of every table from the timed slacks
+    # A setup check is its capture edge less the slack, and a hold check the
+    # slack negated less the edge. The edge is the whole period nearest the
+    # writer's own first point, which keeps a multicycle path's.
     def visit(pin, timing_type, edge, template, rows):
         nonlocal changed, largest
         axis = data_axis(templates[template], template)
-        key = f"{CHECKS[timing_type]}_{edge}"
-        try:
-            timed = [slacks[(pin, key, value)] for value in axis]
-        except KeyError as error:
-            raise ModelError(f"{pin} {timing_type} {edge}: no timed slack at slew {error.args[0][2]}")
-        new_rows = [[row[0] + timed[0] - timed[column] for column in range(len(axis))] for row in rows]
+        clocks = clock_axis(templates[template], template)
+        side = "max" if timing_type == "setup_rising" else "min"
+        key = f"{side}_{edge}"
+        timed = []
+        for clock_slew in clocks:
+            try:
+                timed.append([slacks[(pin, key, clock_slew, slew)] for slew in axis])
+            except KeyError as error:
+                raise ModelError(f"{pin} {timing_type} {edge}: no timed slack at clock slew {clock_slew}"
+                                 f" and slew {error.args[0][3]}")
+        if side == "max":
+            capture = period * round((rows[0][0] + timed[0][0]) / period)
+            new_rows = [[capture - slack for slack in row] for row in timed]
+        else:
+            capture = period * round((-timed[0][0] - rows[0][0]) / period)
+            new_rows = [[-slack - capture for slack in row] for row in timed]
         for row, new_row in zip(rows, new_rows):
             for old, new in zip(row, new_row):
                 if abs(new - old) > abs(largest[0]):
@@ -161,7 +189,7 @@ def apply_slacks(args):
         raise ModelError(f"{args.lib}: no input checks on {args.clock}")
     with open(args.out, "w") as handle:
         handle.writelines(lines)
-    print(f"model: {changed} check tables retimed, largest change {largest[0]:+.2f} ps at {largest[1]}")
+    print(f"model: {changed} check tables timed, largest change from the writer {largest[0]:+.2f} ps at {largest[1]}")
     print(f"model: wrote {args.out}")
 
 
@@ -174,7 +202,7 @@ def main():
     axes.add_argument("--out", required=True)
     apply = commands.add_parser("apply")
     apply.add_argument("--lib", required=True)
-    apply.add_argument("--slacks", required=True)
+    apply.add_argument("--checks", required=True)
     apply.add_argument("--clock", default="clk")
     apply.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -182,7 +210,7 @@ def main():
         if args.command == "axes":
             write_axes(args)
         else:
-            apply_slacks(args)
+            apply_checks(args)
     except (ModelError, OSError, ValueError) as error:
         print(f"model: FAIL {error}", file=sys.stderr)
         return 1

@@ -2,7 +2,8 @@
 
 VIEW_MACRO_LEFS_sae_tile :=
 VIEW_MACRO_LEFS_sae_engine := $(TILE_VIEWS)/sae_tile.lef $(SRAM_LEF)
-VIEW_SCRIPTS := scripts/block_views.tcl scripts/export_layout.tcl scripts/model_slew.py scripts/port_caps.py
+VIEW_SCRIPTS := scripts/block_views.tcl scripts/export_layout.tcl scripts/model_slew.py scripts/model_timing.tcl \
+    scripts/port_caps.py
 VIEW_CELL_LIBS = $(shell echo 'source flow/common/platform.tcl; puts [liberty_files $(1)]' | tclsh)
 
 # Input pins of block $(1)'s model in folder $(2) at corner $(3) against the
@@ -13,18 +14,40 @@ define check_port_caps
 	    --report $(2)/views/stock/port_caps_$(shell echo $(3) | tr A-Z a-z).csv
 endef
 
+# Input checks of block $(1) in folder $(2) with the macro abstracts $(3),
+# timed by sign-off's timer on the final DEF, the three corners side by side
+define time_model_checks
+	for corner in SS TT FF; do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    CORNER=$$corner SDC_NO_DRIVERS=1 RESULTS_DIR=$(abspath $(2)) LAYOUT_DEF=$(abspath $(2)/final.def) \
+	        MACRO_LEFS="$(abspath $(3))" MODEL_SPEF=$(abspath $(2)/parasitics/parasitics.spef) \
+	        MODEL_AXES=$(abspath $(2)/views/stock/axes_$$lower.txt) \
+	        MODEL_CHECKS=$(abspath $(2)/views/stock/checks_$$lower.csv) \
+	        timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -threads 4 scripts/model_timing.tcl \
+	        > $(2)/logs/timing_$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for corner in SS TT FF; do \
+	    grep -h '^timing: ' $(2)/logs/timing_$$corner.log | tail -n 1; \
+	    test -s $(2)/views/stock/checks_$$(echo $$corner | tr A-Z a-z).csv \
+	        || { echo "views: FAIL no timed checks at $$corner, see $(2)/logs/timing_$$corner.log"; failed=1; }; \
+	done; \
+	test $$failed = 0
+endef
+
 # Views of block $(1) in folder $(2) on sign-off's extraction of its final
 # DEF, with the macro abstracts $(3), opened from the stage $(4) database or
 # from the DEF where $(4) is final. The stock models stay in views/stock,
-# every input check's data-slew columns are retimed, and every input pin
-# must carry its port net's wire and loads.
+# every input check is timed again by sign-off's timer at every point of its
+# table, and every input pin must carry its port net's wire and loads.
 define write_signoff_views
 	rm -rf $(2)/views $(2)/parasitics
 	$(call run_extraction,$(2)/final.def,views_parasitics,$(2)/parasitics,$(3))
 	$(call run_block_views_at,$(2),$(4),$(2)/parasitics/parasitics.spef,$(if $(filter final,$(4)),$(2)/final.def),$(3))
+	$(call time_model_checks,$(1),$(2),$(3))
 	for corner in ss tt ff; do \
 	    $(PYTHON) scripts/model_slew.py apply --lib $(2)/views/stock/$(1)_$$corner.lib \
-	        --slacks $(2)/views/stock/slacks_$$corner.csv --out $(2)/views/$(1)_$$corner.lib || exit 1; \
+	        --checks $(2)/views/stock/checks_$$corner.csv --out $(2)/views/$(1)_$$corner.lib || exit 1; \
 	done
 	$(call check_port_caps,$(1),$(2),SS)
 	$(call check_port_caps,$(1),$(2),TT)
