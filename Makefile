@@ -100,10 +100,14 @@ $(OUT)/route.key: $(OUT)/cts.odb FORCE
 $(OUT)/route.odb: $(OUT)/route.key
 	$(call run_layout,flow/$(BLOCK)/route.tcl,route)
 
+# A block that sets ECO_WIRES starts its ECO stage on sign-off's extraction
+# of the routed DEF, with the macro abstracts in ECO_WIRES_LEFS
 $(OUT)/eco.key: $(OUT)/route.odb FORCE
-	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/eco.tcl)
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/eco.tcl $(if $(ECO_WIRES),scripts/export_layout.tcl),$(ECO_WIRES))
 
+$(OUT)/eco.odb: export STAGE_SPEF = $(if $(ECO_WIRES),$(abspath $(OUT)/eco_parasitics/parasitics.spef))
 $(OUT)/eco.odb: $(OUT)/eco.key
+	$(if $(ECO_WIRES),$(call run_extraction,$(OUT)/route.def,eco_parasitics,$(OUT)/eco_parasitics,$(ECO_WIRES_LEFS)))
 	$(call run_layout,flow/$(BLOCK)/eco.tcl,eco)
 
 # Abstract and timing views, from the placed block unless VIEW_STAGE names
