@@ -64,6 +64,27 @@ $(ENGINE_NETLIST): FORCE
 # engine's port paths up to 26 ps away from sign-off's at SS.
 OPENROAD ?= openroad
 
+# One session on sign-off's timer: $(1) script, $(2) log name, $(3) environment
+# The models are timed there, and the layout tool's timer read some of their
+# port paths up to 22 ps off sign-off's.
+define run_timer_session
+	@mkdir -p $(CHECKS)/logs
+	@echo "session: $(1) ($(2)) on sign-off's timer"
+	$(3) timeout $(CHECK_TIMEOUT) $(OPENROAD) -exit -threads 4 $(1) 2>&1 | tee $(CHECKS)/logs/$(2).log \
+	    | { grep --line-buffered -E '$(CHECK_PROGRESS)' || true; }
+endef
+
+# One flat session of both levels on the standalone timer, which keeps the
+# tiles' hierarchy for their parasitics: $(1) script, $(2) log name,
+# $(3) environment
+STA ?= sta
+define run_flat_session
+	@mkdir -p $(CHECKS)/logs
+	@echo "session: $(1) ($(2)) on sign-off's timer"
+	$(3) timeout $(CHECK_TIMEOUT) $(STA) -threads 2 -exit $(1) 2>&1 | tee $(CHECKS)/logs/$(2).log \
+	    | { grep --line-buffered -E '$(CHECK_PROGRESS)' || true; }
+endef
+
 define run_extraction
 	@mkdir -p $(3)
 	@echo "session: extraction of $(1) ($(2))"
@@ -156,7 +177,7 @@ check-liberty: $(LIBERTY_RUNS)
 
 $(LIBERTY_RUNS): check-liberty-%: $(TILE_NETLIST) $(TILE_SPEF)
 	@mkdir -p $(CHECKS)/reports
-	$(call run_check_session,scripts/tile_arcs.tcl,arcs_$*,\
+	$(call run_timer_session,scripts/tile_arcs.tcl,arcs_$*,\
 	    CORNER=$* TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF) ARCS_FILE=$(CHECKS)/reports/arcs_$*.csv)
 	$(PYTHON) scripts/check_liberty.py --lib $(LIBERTY_LIB) --arcs $(CHECKS)/reports/arcs_$*.csv \
 	    --load $(TILE_OUTPUT_LOAD) --pin-load --report $(CHECKS)/reports/liberty_$*.csv

@@ -10,9 +10,17 @@ file delete -force $arcs_file
 # slack or an arrival gives the arc directly
 set_clock_uncertainty 0 [get_clocks clk]
 set clock_port [get_ports clk]
-set inputs [lsearch -all -inline -not -exact [all_inputs] $clock_port]
 set outputs [all_outputs]
-set_input_delay 0 -clock clk $inputs
+set_input_delay 0 -clock clk [lsearch -all -inline -not -exact [all_inputs] $clock_port]
+
+# Leave out the ports that the mode holds, whose slack the standalone timer
+# reports from its first pass as if they were free
+set inputs {}
+foreach port [all_inputs] {
+    if {$port ne $clock_port && [sta::pin_case_logic_value [sta::get_port_pin $port]] ni {0 1}} {
+        lappend inputs $port
+    }
+}
 set_output_delay 0 -clock clk $outputs
 
 # Record the load that the constraints put on each output
@@ -21,23 +29,35 @@ foreach port $outputs {
     dict set output_loads [get_full_name $port] [format %.3f $load]
 }
 
-# Write setup and hold of the given inputs. The capture edge is taken from
-# the path, so that a multicycle path keeps its single-cycle arc.
+# Find the clock edge that a check uses from its slack. A multicycle path
+# (scan_en) moves it, while the view keeps the single-cycle arc. A setup
+# check captures one period or more after the launch, and a hold check's
+# clock latency less the hold time stays well inside half a period here.
+proc capture_edge {slack {least 0}} {
+    global period
+    expr {$period * max($least, round($slack / $period))}
+}
+
+proc known {value} {
+    expr {$value ne "" && abs($value) < 1e20}
+}
+
+# Write setup and hold of the given inputs from their slacks
+# Slacks and arrivals need no path search, which stopped the standalone
+# timer with a segmentation fault in this flat design.
 proc write_inputs {channel slew derated ports} {
     set count 0
     foreach port $ports {
         set name [get_full_name $port]
         foreach edge {rise fall} {
-            set setup [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1]
-            set hold [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1]
-            if {$setup ne ""} {
-                set edge_time [sta::time_sta_ui [$setup target_clk_time]]
-                puts $channel "$slew,$derated,setup,$name,$edge,[expr {$edge_time - [get_property $setup slack]}],"
+            set setup [get_property $port slack_max_$edge]
+            set hold [get_property $port slack_min_$edge]
+            if {[known $setup]} {
+                puts $channel "$slew,$derated,setup,$name,$edge,[expr {[capture_edge $setup 1] - $setup}],"
                 incr count
             }
-            if {$hold ne ""} {
-                set edge_time [sta::time_sta_ui [$hold target_clk_time]]
-                puts $channel "$slew,$derated,hold,$name,$edge,[expr {-[get_property $hold slack] - $edge_time}],"
+            if {[known $hold]} {
+                puts $channel "$slew,$derated,hold,$name,$edge,[expr {-$hold - [capture_edge [expr {-$hold}]]}],"
                 incr count
             }
         }
@@ -52,15 +72,16 @@ proc write_outputs {channel slew derated} {
     foreach port $outputs {
         set name [get_full_name $port]
         set load [dict get $output_loads $name]
+        set pin [sta::get_port_pin $port]
         foreach edge {rise fall} {
-            set late [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1]
-            set early [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1]
-            if {$late ne ""} {
-                puts $channel "$slew,$derated,output_max,$name,$edge,[get_property $late arrival],$load"
+            set late [get_property $pin arrival_max_$edge]
+            set early [get_property $pin arrival_min_$edge]
+            if {[known $late]} {
+                puts $channel "$slew,$derated,output_max,$name,$edge,$late,$load"
                 incr count
             }
-            if {$early ne ""} {
-                puts $channel "$slew,$derated,output_min,$name,$edge,[get_property $early arrival],$load"
+            if {[known $early]} {
+                puts $channel "$slew,$derated,output_min,$name,$edge,$early,$load"
                 incr count
             }
         }

@@ -15,7 +15,7 @@ check-engine-liberty: $(ENGINE_LIBERTY_RUNS)
 $(ENGINE_LIBERTY_RUNS): check-engine-liberty-%: $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
 	@mkdir -p $(CHECKS)/reports
 	@test -f $(ENGINE_LIBERTY_LIB) || { echo "check: FAIL no engine model $(ENGINE_LIBERTY_LIB)"; exit 1; }
-	$(call run_check_session,scripts/engine_arcs.tcl,engine_arcs_$*,\
+	$(call run_flat_session,scripts/engine_arcs.tcl,engine_arcs_$*,\
 	    $(FLAT_ENV) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	    ARCS_FILE=$(CHECKS)/reports/engine_arcs_$*.csv)
 	$(PYTHON) scripts/check_liberty.py --lib $(ENGINE_LIBERTY_LIB) --cell sae_engine --pin-load \

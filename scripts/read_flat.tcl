@@ -2,7 +2,11 @@
 
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source $project_dir/flow/common/platform.tcl
-set_thread_count 4
+
+# The standalone timer takes its threads on its command line
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count 4
+}
 
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)

@@ -14,6 +14,11 @@ foreach path [list $netlist $parasitics] {
 }
 
 # Read the corner and the finished tile
+# The timer links the netlist against the cells' abstracts too.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
 foreach lib [liberty_files $corner] {
     read_liberty $lib
 }
@@ -40,41 +45,48 @@ set outputs [all_outputs]
 set_input_delay 0 -clock clk $inputs
 set_output_delay 0 -clock clk $outputs
 
-# Find the clock edge that a check uses. A multicycle path (scan_en) moves
-# it, while the view keeps the single-cycle arc. Clock latency less the
-# setup or hold time stays well inside half a period here.
-proc capture_edge {path} {
+# Find the clock edge that a check uses from its slack. A multicycle path
+# (scan_en) moves it, while the view keeps the single-cycle arc. A setup
+# check captures one period or more after the launch, and a hold check's
+# clock latency less the hold time stays well inside half a period here.
+proc capture_edge {slack {least 0}} {
     global period
-    expr {$period * round([get_property $path required] / $period)}
+    expr {$period * max($least, round($slack / $period))}
 }
 
-# Write one pass of arcs at one port slew
+proc known {value} {
+    expr {$value ne "" && abs($value) < 1e20}
+}
+
+# Write one pass of arcs at one port slew, from the ports' slacks and
+# arrivals
 proc write_arcs {channel slew derated} {
     global inputs outputs period corner
     set_input_transition $slew [all_inputs]
     foreach port $inputs {
         set name [get_full_name $port]
         foreach edge {rise fall} {
-            set setup [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1]
-            set hold [find_timing_paths -${edge}_from $port -path_delay min -group_path_count 1]
-            if {$setup ne ""} {
-                puts $channel "$slew,$derated,setup,$name,$edge,[expr {[capture_edge $setup] - [get_property $setup slack]}]"
+            set setup [get_property $port slack_max_$edge]
+            set hold [get_property $port slack_min_$edge]
+            if {[known $setup]} {
+                puts $channel "$slew,$derated,setup,$name,$edge,[expr {[capture_edge $setup 1] - $setup}]"
             }
-            if {$hold ne ""} {
-                puts $channel "$slew,$derated,hold,$name,$edge,[expr {-[get_property $hold slack] - [capture_edge $hold]}]"
+            if {[known $hold]} {
+                puts $channel "$slew,$derated,hold,$name,$edge,[expr {-$hold - [capture_edge [expr {-$hold}]]}]"
             }
         }
     }
     foreach port $outputs {
         set name [get_full_name $port]
+        set pin [sta::get_port_pin $port]
         foreach edge {rise fall} {
-            set late [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1]
-            set early [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1]
-            if {$late ne ""} {
-                puts $channel "$slew,$derated,output_max,$name,$edge,[get_property $late arrival]"
+            set late [get_property $pin arrival_max_$edge]
+            set early [get_property $pin arrival_min_$edge]
+            if {[known $late]} {
+                puts $channel "$slew,$derated,output_max,$name,$edge,$late"
             }
-            if {$early ne ""} {
-                puts $channel "$slew,$derated,output_min,$name,$edge,[get_property $early arrival]"
+            if {[known $early]} {
+                puts $channel "$slew,$derated,output_min,$name,$edge,$early"
             }
         }
     }
