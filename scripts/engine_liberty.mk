@@ -10,7 +10,10 @@ CHECK_TARGETS += check-engine-liberty
 CHECK_TESTS += checks-test-engine-liberty
 
 # Every boundary arc of the models, in each mode at each corner
-check-engine-liberty: $(ENGINE_LIBERTY_RUNS)
+# Each flat session takes about ten minutes and 5.5 GB, so three run side by
+# side.
+check-engine-liberty:
+	$(MAKE) --no-print-directory -j 3 $(ENGINE_LIBERTY_RUNS)
 
 $(ENGINE_LIBERTY_RUNS): check-engine-liberty-%: $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
 	@mkdir -p $(CHECKS)/reports
@@ -29,7 +32,10 @@ checks-test-engine-liberty:
 	@echo "test: engine liberty check of a model with one setup arc moved"
 	$(PYTHON) tests/cases/move_liberty_arc.py --lib $(ENGINE_LIB_DIR)/sae_engine_ss.lib --pin wgt_valid \
 	    --timing setup_rising --table rise_constraint --shift 20 --out $(ENGINE_MOVED_LIB)
-	! $(SUBMAKE) check-engine-liberty-func-SS ENGINE_LIBERTY_LIB=$(ENGINE_MOVED_LIB) \
+	@test -s $(CHECKS)/reports/engine_arcs_func-SS.csv \
+	    || { echo "test: FAIL no flat arcs, run check-engine-liberty-func-SS first"; exit 1; }
+	! $(PYTHON) scripts/check_liberty.py --lib $(ENGINE_MOVED_LIB) --cell sae_engine --pin-load \
+	    --arcs $(CHECKS)/reports/engine_arcs_func-SS.csv --report $(CHECK_CASES)/engine_liberty.csv \
 	    > $(CHECK_CASES)/engine_liberty.txt 2>&1
 	grep 'liberty: FAIL slew 0 setup wgt_valid rise' $(CHECK_CASES)/engine_liberty.txt
 	grep 'arc(s) outside' $(CHECK_CASES)/engine_liberty.txt
