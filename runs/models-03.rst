@@ -55,6 +55,27 @@ times in ps, SS, func, rising clock.
      - 69.08, 60.94
      - 60.83, 55.20
 
+The report lines of ``wgt_data[348]`` (cap fF, slew, delay, time in ps),
+sign-off's timing first and then the models'::
+
+      13.453   50.729   27.326   27.326 ^ clk (in)
+                         550.000  971.011 v input external delay
+      17.701   54.480   34.216 1005.227 v wgt_data[348] (in)
+       2.748   20.789   42.488 1047.715 v rebuffer45843/Y (BUFx2_ASAP7_75t_L)
+                                 1314.533   data arrival time
+      12.921   48.900   23.753 1023.753 ^ clk (in)
+                 25.279    0.447 1374.298 ^ u_dispatch.head_data[348]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                         -30.000 1344.298   clock uncertainty
+                         -15.719 1328.579   library setup time
+                                   14.046   slack (MET)
+
+                         971.160  971.160 v input external delay
+      17.701   46.200   23.660  994.820 v wgt_data[348] (in)
+      12.921   45.331   18.480 1018.480 ^ clk (in)
+                         -30.000  988.480   clock uncertainty
+                          11.619 1000.099   library setup time
+                                    5.279   slack (MET)
+
 The models' arcs were then set beside the flat engine level (the tile's
 models inside) timed with the models' pin slews as ideal ramps at the ports,
 which is how the arcs are built. For ``wgt_data[348]`` falling at a clock slew
