@@ -4,18 +4,18 @@ sae_engine,bench_job_switch_extra,7
 sae_engine,bench_job_switch_gap,7
 sae_engine,bench_nnz_per_cycle,29.41
 sae_engine,bench_window_release_margin,15
-sae_engine,cell_area_um2,10513.2
+sae_engine,cell_area_um2,10332.4
 sae_engine,core_area_um2,50881.9
 sae_engine,die_area_um2,126509
 sae_engine,excepted_endpoints,0
 sae_engine,exceptions,1
-sae_engine,hold_slack_ns,0.01022
+sae_engine,hold_slack_ns,0.009851
 sae_engine,period_ns,1
-sae_engine,power_mw,110.428
-sae_engine,setup_slack_ns,0.012322
-sae_engine,synth_cells,42158
+sae_engine,power_mw,109.606
+sae_engine,setup_slack_ns,0.034673
+sae_engine,synth_cells,42120
 sae_engine,timed_endpoints,64882
-sae_engine,wire_length_um,2.01199e+06
+sae_engine,wire_length_um,1.97206e+06
 sae_engine_eco,bench_cycles,3552
 sae_engine_eco,bench_job_switch_extra,7
 sae_engine_eco,bench_job_switch_gap,7
