@@ -6,6 +6,9 @@ ENGINE_LIBERTY_RUNS := $(foreach corner,$(LIBERTY_CORNERS),\
     $(foreach mode,$(ENGINE_LIBERTY_MODES),check-engine-liberty-$(mode)-$(corner)))
 ENGINE_LIBERTY_LIB = $(ENGINE_LIB_DIR)/sae_engine_$(shell echo $(word 2,$(subst -, ,$*)) | tr A-Z a-z).lib
 
+# Sign-off's copies of the cell libraries, which the shift sessions read
+ENGINE_LIBERTY_COPIES ?= $(SIGNOFF_OUT)/sae_engine/liberty
+
 CHECK_TARGETS += check-engine-liberty
 CHECK_TESTS += checks-test-engine-liberty
 
@@ -19,7 +22,8 @@ $(ENGINE_LIBERTY_RUNS): check-engine-liberty-%: $(TILE_NETLIST) $(TILE_SPEF) $(E
 	@mkdir -p $(CHECKS)/reports
 	@test -f $(ENGINE_LIBERTY_LIB) || { echo "check: FAIL no engine model $(ENGINE_LIBERTY_LIB)"; exit 1; }
 	$(call run_flat_session,scripts/engine_arcs.tcl,engine_arcs_$*,\
-	    $(FLAT_ENV) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	    $(FLAT_ENV) FLAT_LIBERTY_DIR=$(ENGINE_LIBERTY_COPIES) \
+	    SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	    ARCS_FILE=$(CHECKS)/reports/engine_arcs_$*.csv)
 	$(PYTHON) scripts/check_liberty.py --lib $(ENGINE_LIBERTY_LIB) --cell sae_engine --pin-load \
 	    --arcs $(CHECKS)/reports/engine_arcs_$*.csv --report $(CHECKS)/reports/engine_liberty_$*.csv

@@ -21,7 +21,17 @@ foreach path [list $engine_netlist $engine_parasitics $tile_netlist $tile_parasi
 }
 
 # Read the corner's cells and the SRAM, whose view is typical only
+# In scan shift the clock gates' test enable is held at 1, and with the
+# kit's libraries the timer then passes no clock edge through a gate. Sign-off
+# copies the libraries without that condition, so a shift session reads its
+# copies where FLAT_LIBERTY_DIR names them.
 foreach lib [liberty_files $corner] {
+    if {$mode eq "shift" && [info exists ::env(FLAT_LIBERTY_DIR)] && $::env(FLAT_LIBERTY_DIR) ne ""} {
+        if {![file exists $::env(FLAT_LIBERTY_DIR)$lib]} {
+            error "flat: no sign-off copy of $lib in $::env(FLAT_LIBERTY_DIR)"
+        }
+        set lib $::env(FLAT_LIBERTY_DIR)$lib
+    }
     read_liberty $lib
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
