@@ -23,16 +23,19 @@ foreach path [list $engine_netlist $engine_parasitics $tile_netlist $tile_parasi
 # Read the corner's cells and the SRAM, whose view is typical only
 # In scan shift the clock gates' test enable is held at 1, and with the
 # kit's libraries the timer then passes no clock edge through a gate. Sign-off
-# copies the libraries without that condition, so a shift session reads its
-# copies where FLAT_LIBERTY_DIR names them.
+# copies the sequential libraries without that condition, so a shift session
+# reads its copies where FLAT_LIBERTY_DIR names them.
+set copies 0
 foreach lib [liberty_files $corner] {
-    if {$mode eq "shift" && [info exists ::env(FLAT_LIBERTY_DIR)] && $::env(FLAT_LIBERTY_DIR) ne ""} {
-        if {![file exists $::env(FLAT_LIBERTY_DIR)$lib]} {
-            error "flat: no sign-off copy of $lib in $::env(FLAT_LIBERTY_DIR)"
-        }
+    if {$mode eq "shift" && [info exists ::env(FLAT_LIBERTY_DIR)] && $::env(FLAT_LIBERTY_DIR) ne ""
+            && [file exists $::env(FLAT_LIBERTY_DIR)$lib]} {
         set lib $::env(FLAT_LIBERTY_DIR)$lib
+        incr copies
     }
     read_liberty $lib
+}
+if {$mode eq "shift" && [info exists ::env(FLAT_LIBERTY_DIR)] && $::env(FLAT_LIBERTY_DIR) ne "" && !$copies} {
+    error "flat: no sign-off copy of a cell library in $::env(FLAT_LIBERTY_DIR)"
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
