@@ -28,8 +28,8 @@ missing or empty.
        and the M9 supply straps as pins.
    * - ``sae_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing models at each corner, written one corner a session on the same
-       extraction as the parasitics, with every input check timed at each
-       point of its slew axis.
+       extraction as the parasitics, with every input check timed by
+       sign-off's timer at each clock slew and data slew of its table.
    * - ``sae_engine.v``, ``sae_tile.v``
      - The scan-inserted netlists of the engine and the tile, without fillers,
        decaps and taps.
@@ -47,13 +47,12 @@ missing or empty.
      - The pin order page, written from the final layout after its pins were
        checked against the abstract.
 
-Release 1.3 keeps the outline, abstract pins and pin order page of releases
-1.0 to 1.2.1, so an engine of release 1.3 drops into the same array. Every
-other view is new, because both levels were built again from RTL: the tile is
-shorter (75.6 um in place of 79.38 um), the engine's spine logic was placed
-and routed anew, and the error mask is part of the RTL. The engine burns
-110.4 mW on the sustained workload at SS by sign-off's estimate, so a row of
-64 engines draws about 7.1 W.
+Release 1.3.1 keeps the outline, abstract pins and pin order page of releases
+1.0 to 1.3, so an engine of release 1.3.1 drops into the same array. The tile
+is release 1.3's, and the engine's spine logic was placed and routed anew
+against the tile's new models. Every timing model is new: its input checks are
+timed by sign-off's timer. The engine burns 109.6 mW on the sustained workload
+at SS by sign-off's estimate, so a row of 64 engines draws about 7.0 W.
 
 The netlist's SDC files name the engine's own register that serves as the
 reference of its port budgets, so you can use them only with the engine's
@@ -137,7 +136,7 @@ each budget. Setup budgets take its late arrival and hold budgets its early
 one, both with the derates, at inputs and outputs alike. This is how sign-off
 times the netlist, and it removes no clock reconvergence pessimism between
 that register and the others. The arrivals are read from the routed engine
-with its hand-off parasitics, a session per corner. On the release 1.3 build
+with its hand-off parasitics, a session per corner. On the release 1.3.1 build
 they are:
 
 .. list-table::
@@ -148,14 +147,14 @@ they are:
      - Late arrival (setup)
      - Early arrival (hold)
    * - SS
-     - 421.16 ps
-     - 368.56 ps
+     - 415.47 ps
+     - 362.89 ps
    * - TT
-     - 312.38 ps
-     - 274.25 ps
+     - 307.01 ps
+     - 269.18 ps
    * - FF
-     - 250.82 ps
-     - 219.64 ps
+     - 245.36 ps
+     - 215.78 ps
 
 ``make handoff-model-check`` times one engine from the hand-off models with
 these files, in both modes at SS and FF, and compares the worst setup and hold
@@ -170,9 +169,9 @@ facts that starts or ends at a port within 0.5 ps, and a group fails outside
 failing on a ``wgt_ready`` budget moved by 20 ps and on a copy of sign-off's
 facts with one port line moved by 20 ps.
 
-Against the sign-off run of the release 1.3 build, the sessions reproduce all
-3,710 port lines at SS and 3,937 at FF of the functional mode within
-0.001 ps, and 3,963 and 3,937 lines of scan shift the same way. The
+Against the sign-off run of the release 1.3.1 build, the sessions reproduce all
+3,838 port lines at SS and 4,051 at FF of the functional mode within
+0.001 ps, and 4,080 and 4,051 lines of scan shift the same way. The
 functional mode reads (models / sign-off, ps):
 
 .. list-table::
@@ -185,64 +184,61 @@ functional mode reads (models / sign-off, ps):
      - FF setup
      - FF hold
    * - Chain inputs
-     - 285.3 / 283.5
-     - 68.9 / 70.5
-     - 420.8 / 419.0
-     - 32.5 / 34.2
+     - 282.4 / 280.3
+     - 72.6 / 74.4
+     - 422.4 / 422.5
+     - 33.9 / 35.8
    * - Chain outputs
-     - 90.3 / 93.2
-     - 274.9 / 273.6
-     - 304.6 / 307.1
-     - 164.4 / 162.9
+     - 83.9 / 87.4
+     - 318.3 / 316.3
+     - 285.6 / 288.5
+     - 172.7 / 171.2
    * - Weight inputs
-     - 5.3 / 12.3
-     - 61.2 / 61.2
-     - 177.4 / 182.7
-     - 31.7 / 31.3
+     - 34.6 / 35.9
+     - 63.1 / 60.9
+     - 194.0 / 195.7
+     - 32.8 / 32.0
    * - ``wgt_ready``
-     - 145.9 / 148.2
-     - 223.6 / 221.8
-     - 275.7 / 278.0
-     - 119.6 / 117.9
+     - 154.6 / 157.5
+     - 209.1 / 207.2
+     - 281.2 / 283.5
+     - 112.1 / 110.4
    * - ``res_ready``
-     - 60.9 / 69.1
-     - 76.8 / 78.0
-     - 249.6 / 251.5
-     - 35.6 / 36.5
+     - 61.9 / 61.9
+     - 89.1 / 89.8
+     - 248.7 / 249.0
+     - 41.7 / 41.5
    * - Result outputs
-     - 103.0 / 106.1
-     - 146.8 / 145.0
-     - 278.4 / 280.7
-     - 81.4 / 79.7
+     - 192.3 / 195.5
+     - 141.7 / 139.9
+     - 346.4 / 348.8
+     - 75.9 / 74.1
    * - ``rst_n``, ``engine_id``, ``scan_en``, ``scan_in``
-     - 55.2 / 60.8
-     - 66.0 / 65.8
-     - 277.2 / 279.3
-     - 37.0 / 36.7
+     - 92.3 / 95.0
+     - 66.6 / 64.9
+     - 307.0 / 308.4
+     - 34.9 / 33.5
    * - ``err``, ``scan_out``
-     - 119.8 / 123.1
-     - 145.2 / 143.7
-     - 308.8 / 311.1
-     - 74.5 / 72.7
+     - 93.5 / 97.0
+     - 148.8 / 147.2
+     - 289.8 / 292.4
+     - 79.5 / 77.7
 
-The check passes 65 of its 68 checks. The three input groups' setup at SS in
-the functional mode reads 5.6 to 8.1 ps low on the models, against a bar of
-5 ps, so the models are pessimistic there. Their setup arcs match flat timing
-within 0.1 ps at every slew of their tables, and every input pin holds its
-port net's whole capacitance (14.2 fF of wire and 2.3 fF of the first buffer
-on ``clk``). The difference lies in the port driver. Sign-off's driver sees
-the routed net, while on the models it sees the pin's lumped capacitance,
-and the models' arcs also hold the wire's own delay from the pin, so behind a
-driver that wire counts twice. In release 1.2.1 this showed as 24.0 ps of
-driver delay on ``res_ready`` in sign-off against 18.4 ps on the models at
-SS. A Liberty pin has no resistance, so the models cannot show the effect,
-and the check does not correct them.
+All 68 checks pass, the largest difference being 3.5 ps (outputs read a few
+picoseconds pessimistic on the models). Every input check of the models is
+timed by sign-off's timer on the final layout, at each clock slew and data
+slew of its table, and every input pin holds its port net's whole
+capacitance. The small pessimism that remains on long input nets comes from
+your port driver, which sees that net as one capacitance on the models and as
+a resistive net in sign-off (about 4 ps on the slowest weight input of
+release 1.3). A Liberty pin has no resistance, so the models leave it on the
+safe side.
 
 Two engines that abut pass a chain word from one's east register to the next
 one's west register, so this path is the only timing arc between engines.
 ``make checks`` places two engines from the abstract, checks that all 259 chain
 pins meet across the shared edge, and times the chain from the models with both
-``clk`` pins on one chip clock. With the release 1.3 models it reads:
+``clk`` pins on one chip clock. With the release 1.3.1 models it reads:
 
 .. list-table::
    :header-rows: 1
@@ -254,44 +250,44 @@ pins meet across the shared edge, and times the chain from the models with both
      - East clock may be earlier by
      - East clock may be later by
    * - SS
-     - +232.9 ps
-     - +390.7 ps
-     - 232.9 ps
-     - 390.7 ps
+     - +219.6 ps
+     - +418.6 ps
+     - 219.6 ps
+     - 418.6 ps
    * - TT
-     - +447.7 ps
-     - +284.1 ps
-     - 447.7 ps
-     - 284.1 ps
+     - +431.5 ps
+     - +297.3 ps
+     - 431.5 ps
+     - 297.3 ps
    * - FF
-     - +568.9 ps
-     - +218.5 ps
-     - 568.9 ps
-     - 218.5 ps
+     - +546.2 ps
+     - +225.0 ps
+     - 546.2 ps
+     - 225.0 ps
 
 In shift, setup has 9 ns more. Over all corners, a neighbour's clock may arrive
-up to 232.9 ps earlier (setup at SS) or 218.5 ps later (hold at FF) than its
+up to 219.6 ps earlier (setup at SS) or 225.0 ps later (hold at FF) than its
 west neighbour's. Keep the skew of your clock distribution between neighbours
 well inside that window.
 
 The same two-engine path, timed flat from both engines' extracted netlists with
 all 32 tiles annotated and the clock port's wires joined to both engines,
-gives a worst setup slack 1.2 ps better than the models at SS (+234.1 ps) and
-0.5 ps better at FF, and worst hold slacks within 1.3 ps of the models'. Per
-bit, the models' setup slack lies 0.7 to 7.0 ps below flat timing at SS, and
-their hold slack up to 3.2 ps above it. The longer the east engine's input
-wire, the larger the difference, because the west engine's model drives that
-wire as a lumped capacitance. The project's Liberty check holds every
-boundary arc of both levels' models to flat timing within 5 ps or 3%. The
-engine's models lie within 0.11 ps on every setup and hold check, within
-1.35 ps on every clock-to-output arc and within 0.01 ps on the clock latency,
-and the tile's within 0.67 ps.
+gives worst slacks within 0.9 ps of the models' at SS and FF. Per bit, the
+models' setup slack lies 0.7 to 4.1 ps below flat timing at SS, and their hold
+slack up to 3.3 ps above it. The longer the east engine's input wire, the
+larger the difference, because the west engine's model drives that wire as a
+lumped capacitance. That flat timing runs on the layout tool's timer. The
+project's Liberty check holds every boundary arc of both levels' models to
+flat timing on sign-off's timer within 5 ps or 3%. The engine's models lie
+within 0.14 ps on every setup and hold check, within 1.59 ps on every
+clock-to-output arc and within 0.59 ps on the clock latency, and the tile's
+within 0.48 ps.
 
 Clock, reset and power-up
 -------------------------
 
 The clock enters at ``clk`` on the centre of the south edge and reaches the
-engine's registers about 290 ps later at TT (387 ps at SS). The models hold that insertion
+engine's registers about 288 ps later at TT (389 ps at SS). The models hold that insertion
 and take the slew at ``clk`` as an input of their tables, so your timer adds only
 your own tree up to the pin.
 

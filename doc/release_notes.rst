@@ -18,6 +18,13 @@ they stood when it was made.
      - Clean rebuild of
      - Runs
      - Change
+   * - 1.3.1
+     - ``a54e2c5``
+     - ``badfcb7``
+     - models-03, mutants-02, engine-10
+     - Model input checks timed on sign-off's timer (model constraints
+       check 68 of 68), tests for the four untested mutant survivors, the
+       ECO stage's port window on sign-off's extraction
    * - 1.3
      - ``ca148f2``
      - ``0d01612``
@@ -48,6 +55,110 @@ they stood when it was made.
      - ``b21a09f``
      - tile-04, engine-07
      - First release of the tile and the engine
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes no function. It closes the three misses of the model
+constraints check that release 1.3 listed, tests the four mutant survivors
+that had none, and judges the ECO stage's port window on sign-off's
+extraction.
+
+The trace of the three misses (models-03) set sign-off's worst path of each
+group beside the models' path stage by stage. Most of each gap lay in the
+models' setup arcs (4.5, 8.6 and 3.5 ps of the 8.8, 8.1 and 5.6 ps), which
+matched the layout tool's timer within 0.1 ps, and that timer read the
+engine's and the tile's port paths up to 22 ps off OpenROAD, sign-off's timer,
+on the same netlist and parasitics. The rest is the port driver, which on the
+models sees the whole port net as one capacitance (4.2 ps on
+``wgt_data[348]``). Every input check of both levels' models is now timed by
+OpenROAD at each clock and data slew of its table, and the project's checks of
+the models against flat timing run on sign-off's timer too (the tile's arcs in
+OpenROAD, the engine's both levels flat in sta). The tile's new models change
+the engine's layout too: the engine was placed and routed against hold arcs
+that were up to 13 ps too large at the tile pins.
+
+Two bench tests catch the four survivors (mutants-02): in ``test=jobs`` job 1
+ends on lane 12 or 31 in each slot while block 2 waits staged, and in
+``test=errors`` row 0 sits in slots 0 and 2 of a beat that reaches the head
+through the skid tail, with ``err`` raised and then masked. Seeds 1 to 6 leave
+tile s1 #108 and engine s5 #11, which change no output. The runs ``jobs`` and
+``errors`` end at cycles 3,551 and 7,523, and every other figure of the bench
+is release 1.3's.
+
+The ECO stage of the engine now starts from OpenROAD's extraction of the
+routed DEF. On release 1.3's routed engine it reads
+``u_dispatch.tail_same_window[3]`` 24.1 ps after the port registers' mean
+(425.0 ps) where its own extraction read 23.6 ps (mean 422.7 ps), so the two
+extractions agree within 0.5 ps on that register. Sign-off's 54.4 ps in the
+first rebuild of release 1.3 came with the extra buffer that the stage had
+given the register, and the stage takes that buffer as 20 ps without
+measuring it.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``badfcb7``
+gave ``SIGNOFF PASS sae_tile: 27 passed`` and ``SIGNOFF PASS sae_engine: 29
+passed``, built the hand-off folder (18 views), passed the model constraints
+check (68 of 68) and every project check but the engine Liberty check's three
+shift sessions, and ended ``failed: checks models`` after 132 minutes. With
+the kit's libraries the standalone timer passes no clock through a clock gate
+whose test enable shift holds at 1, so those sessions found no clock arrival
+at the gated registers. They now read sign-off's copies of the sequential
+libraries, and passed on the same build from commit ``e553943``, as did ``make
+model-report`` and ``make model-test``. Its record is commit ``a54e2c5``,
+which is release 1.3.1. On that build ``signoff run --release`` gave
+``SIGNOFF PASS sae_tile: 28 passed`` (from ``badfcb7``) and ``SIGNOFF PASS
+sae_engine: 30 passed`` (from ``a54e2c5``). ``make signoff`` has not run end to
+end on one commit since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (tile-06, engine-09)
+     - Release 1.3.1 (tile-06 rebuilt, engine-10)
+   * - Model constraints check, func SS input setup: weight, result, other
+       (models less sign-off, ps)
+     - -7.0, -8.1, -5.6 (65 of 68 within)
+     - -1.3, -0.0, -2.6 (68 of 68 within)
+   * - Model constraints check, largest difference (ps)
+     - 8.1
+     - 3.5
+   * - Engine models against flat timing at SS: setup, hold, clock to
+       output (ps)
+     - 0.11, 0.05, 1.35 on the layout tool's timer (not read on sign-off's)
+     - 0.14, 0.09, 1.59 on sign-off's timer (the stock models 14.8, 26.0,
+       1.59)
+   * - Tile models against flat timing at SS (ps)
+     - 0.67 on the layout tool's timer, hold 12.5 off on sign-off's (235 of
+       8,604 arcs outside the bar)
+     - setup and hold 0.00, clock to output 0.48, on sign-off's timer
+   * - Engine setup at SS, hold at FF (ps, sign-off)
+     - +12.3, +10.2
+     - +34.7, +9.9
+   * - Engine cell area (um2), placed cells, SLVT share of the engine level
+     - 10,513, 84,727, 2.5%
+     - 10,332, 83,285, 1.1%
+   * - Workload power at SS (mW), static drop (%)
+     - 110.4, 1.02
+     - 109.6, 1.02
+   * - Engine clock latency at SS, skew, port skew (ps, sign-off)
+     - 394.8, 61.5, 26.2
+     - 389.2, 35.3, 17.9
+   * - Flat setup at SS, hold at SS and FF (ps, sign-off's extraction)
+     - +22.5, +23.4, +7.7
+     - +33.7, +23.4, +7.7
+   * - Flat clock insertion, skew at SS (ps)
+     - 468.7, 67.2
+     - 451.9, 47.9
+   * - Two engines from the models, setup at SS, hold at FF (ps)
+     - +232.9, +218.5
+     - +219.6, +225.0
+   * - Mutant survivors of seeds 1 to 6, both levels (without a test)
+     - 6 (4)
+     - 2 (0)
+
+The tile's layout is byte for byte release 1.3's.
 
 Release 1.3
 -----------

@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. Setup slack is at SS with
 5% derates and 30 ps of uncertainty, hold at FF. Placement figures use ideal
 clocks. Area is the standard-cell area of the level, macros excluded. tile-02,
-tile-04, engine-07, tile-05, engine-08, eco-01, tile-06 and engine-09 were made in clean build folders; the runs between them
+tile-04, engine-07, tile-05, engine-08, eco-01, tile-06, engine-09 and engine-10 were made in clean build folders; the runs between them
 took over the stages whose input keys had not changed from the build before
 them, as each record says. Setup and hold of the routed runs are sign-off's.
 
@@ -268,6 +268,30 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - 0
      - 0
      - 10,513 um2, 84,727 cells
+   * - models-03
+     - views and their checks on release 1.3's build
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout change; input checks timed on sign-off's timer, model constraints check 68 of 68
+   * - mutants-02
+     - bench, mutants check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout; the four untested survivors caught, 2 of 600 left without an output change
+   * - engine-10
+     - routing and ECO
+     - +34.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 10,332 um2, 83,285 cells
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.
