@@ -145,10 +145,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's function checks with mutants at both levels, takes the tile through
 placement with an equivalence proof, runs the early checks of both levels,
 and places the engine and holds it to the floorplan targets. On a clean clone
-of commit `badfcb7`, with an empty `HOME`, it passed in 15 minutes 47 seconds
-on 15 cores, beside the engine's record sign-off run (11 minutes 55 seconds
-on `b03271f` alone). Later commits change the checks run by `make checks`,
-which CI does not run, and documents.
+of commit `78db105`, with an empty `HOME`, it passed in 12 minutes 8 seconds
+on 15 cores, beside a run of `make checks` (`badfcb7`: 15 minutes 47 seconds,
+beside the engine's record sign-off run). Later commits change only
+documents.
 
 You need the installed `signoff` command, which is the project's sign-off
 tool, the synthesis, layout, simulation and equivalence tools, OpenROAD and its standalone timer sta,
