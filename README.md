@@ -50,8 +50,10 @@ that build, `signoff run --release` gave `SIGNOFF PASS sae_tile: 28 passed`
 from commit `badfcb7` and `SIGNOFF PASS sae_engine: 30 passed` from commit
 `a54e2c5`, which adds only the record
 (`runs/reports/sae_*_release_1.3.1.txt`). The design is signed off at both
-levels by those release runs. `make signoff` has not yet run end to end on one
-commit, since its record run failed on the check that was fixed after it.
+levels by those release runs. `make checks` then passed in full on the same
+build from commit `e553943` (27.7 minutes). `make signoff` has not yet run end
+to end on one commit, since its record run failed on the check that was fixed
+after it.
 Commits after `e553943` change only documents, run records and report
 excerpts. The figures below come from that build unless a row names another
 run. Releases 1.0 to 1.3 are described, with the commits that rebuild them, in
@@ -93,7 +95,8 @@ the release notes.
 
 - `make signoff` ended `failed: checks models` on its record run, on the engine
   Liberty check's shift sessions that were fixed after it (see above). Those
-  sessions passed on the same build, and no full run has been made since.
+  sessions and then all of `make checks` passed on the same build, and no full
+  run of `make signoff` has been made since (it takes over two hours).
 - Two survivors of the mutants check's seeds 1 to 6 keep no test, because
   neither changes an output: tile seed 1 #108 and engine seed 5 #11
   (`runs/mutants-01`). The lane-tag case of `test=jobs` covers lanes 12 and
