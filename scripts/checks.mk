@@ -15,6 +15,7 @@ TILE_NETLIST := $(CHECKS)/sae_tile/netlist.v
 TILE_SPEF := $(CHECKS)/sae_tile/parasitics.spef
 ENGINE_NETLIST := $(CHECKS)/sae_engine/netlist.v
 ENGINE_SPEF := $(CHECKS)/sae_engine/parasitics.spef
+FLAT_INPUTS := $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
 CELL_MODELS := $(CHECKS)/cells.v
 SIM_MODELS := $(abspath sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_64x64.sv)
 
@@ -25,12 +26,12 @@ SKEW_LIMIT := 100
 # Output load of the tile constraints, at which the view's arcs are read
 TILE_OUTPUT_LOAD := 5
 
-FLAT_CORNERS := SS FF
+FLAT_CORNERS := SS TT FF
 FLAT_MODES := func shift
 CLOCK_CORNERS := SS TT FF
 LIBERTY_CORNERS := SS TT FF
 
-CHECK_TARGETS := check-scan check-reset check-choice check-gating check-flat-timing check-clock check-liberty \
+CHECK_TARGETS := check-scan check-reset check-choice check-gating check-flat check-liberty \
     check-layout-targets
 CHECK_TESTS := checks-test-scan checks-test-reset checks-test-choice checks-test-gating checks-test-liberty \
     checks-test-flat checks-test-layout
@@ -147,25 +148,37 @@ check-reset-synth: $(CELL_MODELS)
 	    $(abspath $(BUILD)/sae_tile/synth.v $(ENGINE_DIR)/synth.v tests/reset_x_tb.sv) > $(CHECKS)/reset_synth.f
 	$(call run_check_sim,$(CHECKS)/reset_synth.f,reset_x_tb,reset_synth)
 
-# Flat timing of both levels in each mode at each corner
+# Flat timing of both levels in each mode at each corner, on sign-off's timer
+# The layout tool's timer read the blocks' port arcs up to 22 ps off
+# sign-off's. Each session takes about four minutes and 5.5 GB, so five run
+# side by side. Shift sessions read sign-off's copies of the cell libraries.
 FLAT_ENV = ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF) TILE_NETLIST=$(TILE_NETLIST) \
-    TILE_SPEF=$(TILE_SPEF) EXTRA_SDC=$(FLAT_EXTRA_SDC)
+    TILE_SPEF=$(TILE_SPEF) EXTRA_SDC=$(FLAT_EXTRA_SDC) FLAT_LIBERTY_DIR=$(FLAT_LIBERTY_COPIES)
+FLAT_LIBERTY_COPIES ?= $(SIGNOFF_OUT)/sae_engine/liberty
 FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),check-flat-$(mode)-$(corner)))
 
-check-flat-timing: $(FLAT_RUNS)
+FLAT_JOBS ?= 5
+
+# Run the flat and clock sessions side by side on one export of both levels
+check-flat: $(FLAT_INPUTS)
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix -o ,$(FLAT_INPUTS)) $(FLAT_RUNS) $(CLOCK_RUNS)
+
+check-flat-timing: $(FLAT_INPUTS)
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix -o ,$(FLAT_INPUTS)) $(FLAT_RUNS)
 
 $(FLAT_RUNS): check-flat-%: $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
-	$(call run_check_session,scripts/flat_timing.tcl,flat_$*,\
+	$(call run_flat_session,scripts/flat_timing.tcl,flat_$*,\
 	    $(FLAT_ENV) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	    REPORT_FILE=$(CHECKS)/reports/flat_$*.rpt)
 
 # Clock insertion and skew at every flop, judged at SS and reported elsewhere
 CLOCK_RUNS := $(addprefix check-clock-,$(CLOCK_CORNERS))
 
-check-clock: $(CLOCK_RUNS)
+check-clock: $(FLAT_INPUTS)
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix -o ,$(FLAT_INPUTS)) $(CLOCK_RUNS)
 
 $(CLOCK_RUNS): check-clock-%: $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
-	$(call run_check_session,scripts/clock_insertion.tcl,clock_$*,\
+	$(call run_flat_session,scripts/clock_insertion.tcl,clock_$*,\
 	    $(FLAT_ENV) CORNER=$* SIGNOFF_MODE=func INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 	    CLOCK_JUDGED=$(if $(filter SS,$*),1,0))
 
@@ -331,6 +344,9 @@ checks-test-flat:
 	@echo "test: flat timing with 2 ns of setup uncertainty"
 	! $(SUBMAKE) check-flat-func-SS FLAT_EXTRA_SDC=$(abspath tests/cases/flat_tight.sdc) > $(CHECK_CASES)/flat.txt 2>&1
 	grep 'negative slack in func at SS' $(CHECKS)/logs/flat_func-SS.log
+	@echo "test: flat timing of scan shift on the kit's libraries, whose clock gates pass no edge"
+	! $(SUBMAKE) check-flat-shift-SS FLAT_LIBERTY_COPIES= > $(CHECK_CASES)/flat_unclocked.txt 2>&1
+	grep 'flat: no clock at [0-9]* register clock pins in shift at SS' $(CHECKS)/logs/flat_shift-SS.log
 	@echo "test: clock check with 700 ps of source latency"
 	! $(SUBMAKE) check-clock-SS FLAT_EXTRA_SDC=$(abspath tests/cases/clock_late.sdc) > $(CHECK_CASES)/clock.txt 2>&1
 	grep 'over the limits' $(CHECKS)/logs/clock_SS.log
@@ -341,4 +357,4 @@ checks-test-layout:
 .PHONY: checks checks-test $(CHECK_TARGETS) $(CHOICE_RUNS) checks-test-choice check-scan-tile check-scan-engine check-reset-rtl check-reset-synth \
     check-gating-lockstep check-gating-activity $(LOCKSTEP_RUNS) checks-test-gating checks-test-gating-lockstep \
     checks-test-gating-activity check-netlists check-parasitics checks-test-scan checks-test-reset checks-test-liberty checks-test-flat \
-    checks-test-layout $(FLAT_RUNS) $(CLOCK_RUNS) $(LIBERTY_RUNS)
+    checks-test-layout check-flat check-clock $(FLAT_RUNS) $(CLOCK_RUNS) $(LIBERTY_RUNS)

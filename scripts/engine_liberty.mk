@@ -15,8 +15,8 @@ CHECK_TESTS += checks-test-engine-liberty
 # Every boundary arc of the models, in each mode at each corner
 # Each flat session takes about ten minutes and 5.5 GB, so three run side by
 # side.
-check-engine-liberty:
-	$(MAKE) --no-print-directory -j 3 $(ENGINE_LIBERTY_RUNS)
+check-engine-liberty: $(FLAT_INPUTS)
+	$(MAKE) --no-print-directory -j 3 $(addprefix -o ,$(FLAT_INPUTS)) $(ENGINE_LIBERTY_RUNS)
 
 $(ENGINE_LIBERTY_RUNS): check-engine-liberty-%: $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
 	@mkdir -p $(CHECKS)/reports

@@ -3,6 +3,20 @@
 source [file dirname [file normalize [info script]]]/read_flat.tcl
 set report_file $::env(REPORT_FILE)
 
+# Refuse a session that leaves registers without a clock
+# With the kit's libraries a clock gate whose test enable is held passes no
+# edge, and its registers would drop out of the check unseen.
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {[llength $unclocked]} {
+    error "flat: no clock at [llength $unclocked] register clock pins in $mode at $corner, first [lindex $unclocked 0]"
+}
+
 # Report the worst paths of each check
 file mkdir [file dirname $report_file]
 set report [open $report_file.tmp w]

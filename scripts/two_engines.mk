@@ -25,23 +25,27 @@ check-two-engines-abut:
 	$(PYTHON) scripts/abut_engines.py --lef $(TWO_ENGINES_LEF) --netlist $(TWO_ENGINES_NETLIST) \
 	    --report $(TWO_ENGINES_DIR)/abut.csv
 
-# Time the chain between them from the models at each corner
+# Time the chain between them from the models at each corner, on the
+# standalone timer
 check-two-engines: $(TWO_ENGINES_RUNS)
 
 $(TWO_ENGINES_RUNS): check-two-engines-%: check-two-engines-abut
-	$(call run_check_session,scripts/two_engines.tcl,two_engines_$*,\
+	$(call run_flat_session,scripts/two_engines.tcl,two_engines_$*,\
 	    CORNER=$* ENGINE_VIEWS=$(TWO_ENGINES_VIEWS) ENGINE_SDC=constraints/sae_engine.sdc \
 	    TWO_ENGINES_NETLIST=$(TWO_ENGINES_NETLIST) TWO_ENGINES_DIR=$(TWO_ENGINES_DIR) \
 	    EXTRA_SDC=$(TWO_ENGINES_EXTRA_SDC))
 	@grep '^two engines: [A-Z][A-Z] ' $(CHECKS)/logs/two_engines_$*.log
 
-# Time the same chain flat from both engines' extracted netlists, and hold
-# the models' worst slacks to it
-check-two-engines-flat: $(TWO_ENGINES_FLAT_RUNS)
+# Time the same chain flat from both engines' extracted netlists on the
+# standalone timer, and hold the models' worst slacks to it
+# Both corners run side by side on one export of both levels, since each
+# session takes about 11 GB and several minutes.
+check-two-engines-flat: $(FLAT_INPUTS)
+	$(MAKE) --no-print-directory -j 2 $(addprefix -o ,$(FLAT_INPUTS)) $(TWO_ENGINES_FLAT_RUNS)
 
 $(TWO_ENGINES_FLAT_RUNS): check-two-engines-flat-%: check-two-engines-% \
     $(TILE_NETLIST) $(TILE_SPEF) $(ENGINE_NETLIST) $(ENGINE_SPEF)
-	$(call run_check_session,scripts/two_engines_flat.tcl,two_engines_flat_$*,\
+	$(call run_flat_session,scripts/two_engines_flat.tcl,two_engines_flat_$*,\
 	    $(FLAT_ENV) ENGINE_SPEF=$(TWO_ENGINES_ENGINE_SPEF) CORNER=$* TWO_ENGINES_NETLIST=$(TWO_ENGINES_NETLIST) \
 	    TWO_ENGINES_DIR=$(TWO_ENGINES_DIR) \
 	    MODEL_CSV=$(TWO_ENGINES_MODEL_CSV) TOLERANCE_PS=$(TWO_ENGINES_TOLERANCE))

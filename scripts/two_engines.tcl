@@ -1,6 +1,9 @@
 # Two abutted engines timed from their Liberty models
 
-set_thread_count 4
+# The standalone timer takes its threads on its command line
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count 4
+}
 
 set corner $::env(CORNER)
 set model $::env(ENGINE_VIEWS)/sae_engine_[string tolower $corner].lib
@@ -40,7 +43,10 @@ dict for {bit pin} $west_outputs {
         error "two engines: act_out_$bit of the west engine does not reach act_in_$bit of the east engine"
     }
 }
-set clock_net [get_full_name [get_nets -of_objects [get_ports clk]]]
+
+# Find the port's own net by name, which the standalone timer does not give
+# from the port
+set clock_net [get_full_name [get_nets [get_full_name [get_ports clk]]]]
 foreach engine {engine_west engine_east} {
     if {[get_full_name [get_nets -of_objects [get_pins $engine/clk]]] ne $clock_net} {
         error "two engines: $engine/clk is not on the port clk"
@@ -139,6 +145,8 @@ foreach mode $modes {
 }
 
 # Take the worst edge of each chain input, with its arrival and required time
+# The standalone timer gives no required time of a pin, so it comes from the
+# slack.
 proc chain_timing {check} {
     global east_inputs corner
     set found {}
@@ -149,8 +157,9 @@ proc chain_timing {check} {
                 continue
             }
             if {![dict exists $found $bit] || $slack < [lindex [dict get $found $bit] 0]} {
-                dict set found $bit [list $slack [get_property $pin arrival_${check}_$edge] \
-                    [get_property $pin required_${check}_$edge]]
+                set arrival [get_property $pin arrival_${check}_$edge]
+                set required [expr {$check eq "max" ? $arrival + $slack : $arrival - $slack}]
+                dict set found $bit [list $slack $arrival $required]
             }
         }
         if {![dict exists $found $bit]} {

@@ -1,7 +1,11 @@
 # Two abutted engines timed flat against their models
 
 source [file dirname [file dirname [file normalize [info script]]]]/flow/common/platform.tcl
-set_thread_count 4
+
+# The standalone timer takes its threads on its command line
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count 4
+}
 
 set corner $::env(CORNER)
 set engine_netlist $::env(ENGINE_NETLIST)
@@ -24,8 +28,21 @@ foreach path $inputs {
 }
 
 # Read the corner's cells and the SRAM, whose view is typical only
+# The session times scan shift too, in which the clock gates' test enable is
+# held at 1. With the kit's libraries the timer then passes no clock edge
+# through a gate, so the session reads sign-off's copies of the libraries,
+# which drop that condition and time the functional mode alike.
+set copies 0
 foreach lib [liberty_files $corner] {
+    if {[info exists ::env(FLAT_LIBERTY_DIR)] && $::env(FLAT_LIBERTY_DIR) ne ""
+            && [file exists $::env(FLAT_LIBERTY_DIR)$lib]} {
+        set lib $::env(FLAT_LIBERTY_DIR)$lib
+        incr copies
+    }
     read_liberty $lib
+}
+if {!$copies} {
+    error "flat two engines: no sign-off copy of a cell library in FLAT_LIBERTY_DIR"
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
@@ -98,7 +115,7 @@ if {[lsort [dict keys $boundary]] ne [lsort [dict keys $east_pins]]} {
 }
 
 # Take the worst edge of each chain bit where it enters the east engine's
-# cells, with its arrival and required time
+# cells, with its arrival and required time, which comes from the slack
 proc chain_timing {check} {
     global boundary corner
     set found {}
@@ -110,8 +127,9 @@ proc chain_timing {check} {
                     continue
                 }
                 if {![dict exists $found $bit] || $slack < [lindex [dict get $found $bit] 0]} {
-                    dict set found $bit [list $slack [get_property $pin arrival_${check}_$edge] \
-                        [get_property $pin required_${check}_$edge]]
+                    set arrival [get_property $pin arrival_${check}_$edge]
+                    set required [expr {$check eq "max" ? $arrival + $slack : $arrival - $slack}]
+                    dict set found $bit [list $slack $arrival $required]
                 }
             }
         }
