@@ -101,14 +101,21 @@ $(OUT)/route.odb: $(OUT)/route.key
 	$(call run_layout,flow/$(BLOCK)/route.tcl,route)
 
 # A block that sets ECO_WIRES starts its ECO stage on sign-off's extraction
-# of the routed DEF, with the macro abstracts in ECO_WIRES_LEFS
+# of the routed DEF, with the macro abstracts in ECO_WIRES_LEFS. A block that
+# sets ECO_PORT_WINDOW has the stage's skew buffers measured afterwards, and
+# the stage redone without those that leave their register outside the
+# window (eco-skew in flow/sae_engine/engine.mk).
+ECO_SCRIPTS = $(if $(ECO_WIRES),scripts/export_layout.tcl) $(if $(ECO_PORT_WINDOW),scripts/port_skew.tcl)
+
 $(OUT)/eco.key: $(OUT)/route.odb FORCE
-	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/eco.tcl $(if $(ECO_WIRES),scripts/export_layout.tcl),$(ECO_WIRES))
+	$(call stage_key,$< $(SDC_FILE) $(FLOW_SETUP) flow/$(BLOCK)/eco.tcl $(ECO_SCRIPTS),$(strip $(ECO_WIRES) $(ECO_PORT_WINDOW) $(ECO_SKEW_CORNERS)))
 
 $(OUT)/eco.odb: export STAGE_SPEF = $(if $(ECO_WIRES),$(abspath $(OUT)/eco_parasitics/parasitics.spef))
 $(OUT)/eco.odb: $(OUT)/eco.key
 	$(if $(ECO_WIRES),$(call run_extraction,$(OUT)/route.def,eco_parasitics,$(OUT)/eco_parasitics,$(ECO_WIRES_LEFS)))
+	$(if $(ECO_PORT_WINDOW),rm -rf $(ECO_SKEW) && mkdir -p $(ECO_SKEW) && touch $(ECO_SKEW)/barred.txt)
 	$(call run_layout,flow/$(BLOCK)/eco.tcl,eco)
+	$(if $(ECO_PORT_WINDOW),$(SUBMAKE) eco-skew)
 
 # Abstract and timing views, from the placed block unless VIEW_STAGE names
 # another. With VIEW_STAGE=final they come from the final DEF on sign-off's

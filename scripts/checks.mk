@@ -34,7 +34,7 @@ LIBERTY_CORNERS := SS TT FF
 CHECK_TARGETS := check-scan check-reset check-choice check-gating check-flat check-liberty \
     check-layout-targets
 CHECK_TESTS := checks-test-scan checks-test-reset checks-test-choice checks-test-gating checks-test-liberty \
-    checks-test-flat checks-test-layout
+    checks-test-flat checks-test-layout checks-test-skew
 
 # Checks of the engine's hand-off views
 include scripts/engine_liberty.mk
@@ -354,7 +354,19 @@ checks-test-flat:
 checks-test-layout:
 	$(PYTHON) tests/check_floorplan_test.py
 
+# The worst port register of release 1.3.1 lies 17.9 ps after the mean at SS
+checks-test-skew:
+	@mkdir -p $(CHECK_CASES)/skew
+	@echo "test: port window of 5 ps on the register furthest from the mean"
+	rm -f $(CHECK_CASES)/skew/parasitics.spef $(CHECK_CASES)/skew/outside_SS.txt
+	$(call run_extraction,$(ENGINE_DIR)/eco.def,extraction,$(CHECK_CASES)/skew,$(ENGINE_MACRO_LEFS))
+	! $(call skew_session,SS,$(ENGINE_DIR)/eco.def,$(CHECK_CASES)/skew/parasitics.spef,tests/cases/skew_far.txt,5,$(CHECK_CASES)/skew/outside_SS.txt) \
+	    > $(CHECK_CASES)/skew.txt 2>&1
+	grep -F 'skew: SS u_dispatch.tail_data[424]$$_DFF_P_ ' $(CHECK_CASES)/skew.txt | grep 'outside$$'
+	grep -F 'skew: FAIL SS, 1 of 1 registers outside the window' $(CHECK_CASES)/skew.txt
+	grep -Fx 'u_dispatch.tail_data[424]$$_DFF_P_' $(CHECK_CASES)/skew/outside_SS.txt
+
 .PHONY: checks checks-test $(CHECK_TARGETS) $(CHOICE_RUNS) checks-test-choice check-scan-tile check-scan-engine check-reset-rtl check-reset-synth \
     check-gating-lockstep check-gating-activity $(LOCKSTEP_RUNS) checks-test-gating checks-test-gating-lockstep \
     checks-test-gating-activity check-netlists check-parasitics checks-test-scan checks-test-reset checks-test-liberty checks-test-flat \
-    checks-test-layout check-flat check-clock $(FLAT_RUNS) $(CLOCK_RUNS) $(LIBERTY_RUNS)
+    checks-test-layout checks-test-skew check-flat check-clock $(FLAT_RUNS) $(CLOCK_RUNS) $(LIBERTY_RUNS)
