@@ -32,8 +32,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 include tools/tools.mk
 
+# Name the hooks by their path in the project, so that no stage key holds the
+# checkout's own path and a build moves between checkouts
+LAYOUT_HOOKS_FILE := $(patsubst $(CURDIR)/%,%,$(LAYOUT_HOOKS))
+
 FLOW_SETUP := flow/common/platform.tcl flow/common/setup.tcl flow/common/scan_swap.tcl \
-    flow/common/scan_stitch.tcl flow/common/report_cells.tcl flow/$(BLOCK)/setup.tcl $(LAYOUT_HOOKS)
+    flow/common/scan_stitch.tcl flow/common/report_cells.tcl flow/$(BLOCK)/setup.tcl $(LAYOUT_HOOKS_FILE)
 
 include flow/sae_engine/engine.mk
 include scripts/checks.mk
