@@ -1,4 +1,4 @@
-// Lockstep against release 1.0
+// Lockstep against release 1.1
 
 `timescale 1ns/1ps
 
@@ -73,7 +73,7 @@ module sae_lockstep (
   int differences = 0;
 
   task automatic report(input string port, input string engine_value, input string release_value);
-    $display("gating: lockstep FAIL at cycle %0d (%0t), port %s: engine %s, release 1.0 %s",
+    $display("gating: lockstep FAIL at cycle %0d (%0t), port %s: engine %s, release 1.1 %s",
              cycles, $realtime, port, engine_value, release_value);
     differences++;
   endtask
@@ -99,7 +99,7 @@ module sae_lockstep (
     `SAE_COMPARE(scan_out)
     if (differences > 0) begin
       $display("LOCKSTEP FAIL");
-      $error("engine differs from release 1.0 at cycle %0d", cycles);
+      $error("engine differs from release 1.1 at cycle %0d", cycles);
       $finish;
     end
   end
