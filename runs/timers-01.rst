@@ -197,7 +197,36 @@ paths with ``report_checks``.
 Refusal tests
 -------------
 
-Not yet run.
+``make checks-test-flat checks-test-two-engines checks-test-two-engines-flat
+checks-test-two-engines-clock checks-test-skew`` passed on the same build in
+40 minutes. Each check failed on its bad input with the expected line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Failure
+   * - Flat timing with 2 ns of setup uncertainty
+     - ``flat: negative slack in func at SS``
+   * - Flat timing of shift on the kit's libraries
+     - ``flat: no clock at 49043 register clock pins in shift at SS``
+   * - Clock check with 700 ps of source latency
+     - ``clock: SS over the limits of 595 ps insertion and 100 ps skew``
+   * - Abstract with ``act_out_data[7]`` moved 64 nm
+     - ``abut: FAIL act_out_data[7] M6 y 129.984-130.016 does not meet
+       act_in_data[7]``
+   * - Two engines with 600 ps of hold uncertainty
+     - ``negative slack at zero skew at FF: hold in func (-367.0 ps,
+       act_in_data[1])``
+   * - Flat two engines at SS against the fast models
+     - ``at SS the models are optimistic beyond 5 ps: setup in func by
+       325.7 ps``
+   * - Flat two engines without the clk net's parasitics
+     - ``the clock reaches engine_west/clkbuf_root/A 0.00 ps after the port``
+   * - Port window of 5 ps on the ECO stage's worst port register
+     - ``skew: SS u_dispatch.tail_data[424]$_DFF_P_ arrives at 407.1 ps,
+       +17.9 ps from the mean, outside``
 
 Not checked
 -----------
