@@ -272,12 +272,11 @@ well inside that window.
 
 The same two-engine path, timed flat from both engines' extracted netlists with
 all 32 tiles annotated and the clock port's wires joined to both engines,
-gives worst slacks within 0.9 ps of the models' at SS and FF. Per bit, the
-models' setup slack lies 0.7 to 4.1 ps below flat timing at SS, and their hold
-slack up to 3.3 ps above it. The longer the east engine's input wire, the
-larger the difference, because the west engine's model drives that wire as a
-lumped capacitance. That flat timing runs on the layout tool's timer. The
-project's Liberty check holds every boundary arc of both levels' models to
+gives worst slacks within 0.8 ps of the models' at SS and FF on sign-off's
+timer. Per bit, the models' setup slack lies 0.7 to 4.8 ps below flat timing
+at SS, and their hold slack up to 4.0 ps above it. The longer the east
+engine's input wire, the larger the difference, because the west engine's
+model drives that wire as a lumped capacitance. The project's Liberty check holds every boundary arc of both levels' models to
 flat timing on sign-off's timer within 5 ps or 3%. The engine's models lie
 within 0.14 ps on every setup and hold check, within 1.59 ps on every
 clock-to-output arc and within 0.59 ps on the clock latency, and the tile's

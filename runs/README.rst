@@ -292,6 +292,14 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - 0
      - 0
      - 10,332 um2, 83,285 cells
+   * - timers-01
+     - flat, clock and two-engine checks on release 1.3.1's build
+     - +34.7 (flat)
+     - 0
+     - +7.7 (flat)
+     - not routed
+     - not routed
+     - no layout change; the checks on sign-off's timer beside the layout tool's, every figure positive
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.

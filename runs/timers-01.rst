@@ -170,8 +170,8 @@ The shift mode gives the same hold and the setup 9,000 ps larger.
      - -0.2 to +3.2
 
 The models' worst slacks lie within 0.8 ps of flat timing in sta, and no bit's
-model slack exceeds its flat slack by more than 3.2 ps (hold at FF), inside
-the check's 5 ps.
+model slack exceeds its flat slack by more than 4.0 ps (hold at SS). The check
+holds the worst slacks to 5 ps and reports the bits.
 
 Run time
 --------
