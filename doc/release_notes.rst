@@ -18,6 +18,13 @@ they stood when it was made.
      - Clean rebuild of
      - Runs
      - Change
+   * - 1.3.2
+     - ``40ee4a1``
+     - ``40ee4a1``
+     - timers-01
+     - The project's flat, clock and two-engine checks on sign-off's timer,
+       the lane-tag case over every lane, the ECO stage's port window
+       measured on sign-off's extraction; the layout of release 1.3.1
    * - 1.3.1
      - ``a54e2c5``
      - ``badfcb7``
@@ -55,6 +62,93 @@ they stood when it was made.
      - ``b21a09f``
      - tile-04, engine-07
      - First release of the tile and the engine
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 changes no function and no layout. The clean rebuild gave final
+DEFs of both levels that are byte for byte release 1.3.1's, so every figure of
+the layouts, sign-off's among them, is release 1.3.1's.
+
+The project's flat timing of both levels, its clock insertion and skew check
+and both sides of the two-engine check ran on the layout tool's timer, which
+release 1.3.1 had found reading the blocks' port arcs up to 22 ps off
+sign-off's. They now run in sta, the standalone build of sign-off's timer,
+which keeps the tiles' hierarchy so that every tile is annotated from the
+tile's own extraction (timers-01). Flat timing covers TT as well now. The
+shift sessions read sign-off's copies of the sequential libraries, and a flat
+session stops on any register without a clock arrival: with the kit's
+libraries the timer passes no edge through a clock gate whose test enable is
+held, and 49,043 register clock pins went untimed in shift. The same worst
+paths come out on both timers. Setup in func reads 1.0 to 2.9 ps better in
+sta, and the chain outputs in shift 30 to 53 ps better, because sta counts the
+output budget from the reference register's late arrival, as sign-off does.
+Hold, clock insertion and skew agree within 0.2 ps, and no figure needed a
+fix.
+
+The lane-tag case of ``test=jobs`` now ends job 1 on every lane in every slot
+while block 2 waits staged, 128 cases of 165 cycles. Job 1 waits 11 cycles
+after job 0's end beat, because an idle engine's lane choice alternates
+between lanes 0 to 3 and 4 to 7 every cycle, and with 10 the cases named
+lanes 0 to 7 opened their row four lanes away. A tag fault placed on each of
+the 128 lane and slot pairs in turn fails the new case on every pair, where
+the old one missed 62. Release 1.1's RTL and this engine both end the run at
+cycle 23,375, its new reference, and every other run's end cycle and the
+workload figures are unchanged.
+
+The engine's ECO stage now lists each register that it gives a later clock
+for an input port. Each is timed on sign-off's extraction of the ECO DEF and
+on sign-off's timer at SS, TT and FF against sign-off's mean clock arrival,
+and if one lies outside the 50 ps window, the stage runs again from the
+routed database with that register barred. On the same layout the session's
+arrivals and mean came within 0.1 ps of sign-off's. In this release the stage
+gave no register a later clock. A forced trial with a 40 ps window barred five
+of seven registers in its first round and kept two inside the window in its
+second.
+
+Sign-off's mutants check with seeds 1 to 6 at both levels, run again on the
+new bench (``--only mutants --seed N -j 2``), left tile s1 #108 and engine s5
+#11, as on release 1.3.1's bench, and neither changes an output. The drawn
+#105 of engine seeds 3 and 5, a tag fault of this class, is caught by
+``test=jobs``.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``40ee4a1``
+passed every step in 132 minutes 39 seconds, the first run to do so on one
+commit since release 1.3: ``SIGNOFF PASS sae_tile: 27 passed``, ``SIGNOFF PASS
+sae_engine: 29 passed``, the hand-off folder (18 views), the model constraints
+check (68 of 68) with its refusal tests, every project check, ``make
+model-report`` and ``make model-test``. The recorded figures equal release
+1.3.1's, so ``runs/signoff.csv`` did not change, and release 1.3.2 is that
+commit. On its build ``signoff run --release`` gave ``SIGNOFF PASS sae_tile: 28
+passed`` and ``SIGNOFF PASS sae_engine: 30 passed``. On a
+clean clone of the same commit with an empty ``HOME``, ``.ci/run`` passed in
+12 minutes 30 seconds beside the first half of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3.1 (layout tool's timer)
+     - Release 1.3.2 (sign-off's timer)
+   * - Flat setup in func at SS, TT, FF (ps)
+     - +33.7, +135.7, +189.4 (TT not judged)
+     - +34.7, +138.6, +191.9
+   * - Flat hold at SS, TT, FF (ps)
+     - +23.4, +12.8, +7.7
+     - +23.4, +12.8, +7.7
+   * - Flat clock insertion, skew at SS (ps)
+     - 451.9, 47.9
+     - 451.8, 47.7
+   * - Two engines flat, setup at SS, hold at FF (ps)
+     - +220.5, +224.8
+     - +220.4, +224.6
+   * - Two engines from the models, setup at SS, hold at FF (ps)
+     - +219.6, +225.0
+     - +219.6, +225.0
+   * - Lane-tag cases of ``test=jobs``, end cycle
+     - 8 (lanes 12 and 31), 3,551
+     - 128 (every lane and slot), 23,375
 
 Release 1.3.1
 -------------
