@@ -12,7 +12,9 @@ annotated from the tile's own extraction. The models' side of the two-engine
 check runs there too, because OpenROAD links no netlist without a technology
 LEF. This record compares both timers on release 1.3.1's build (the clean
 rebuild of ``badfcb7``), with the netlists and sign-off's extraction exported
-again from its final DEFs. No layout changed.
+again from its final DEFs. No layout changed. The clean rebuild of release
+1.3.2 (``make signoff`` on commit ``40ee4a1``), whose final DEFs are the same
+byte for byte, gave the same figures in sta (``runs/reports/checks_1.3.2.txt``).
 
 Changes to the checks
 ---------------------
