@@ -93,7 +93,7 @@ commits that rebuild them, in the release notes.
   other run's reference is release 1.1's.
 - The lockstep check in `make checks` runs release 1.2.1's bench, so the 128
   lane-tag cases were compared with release 1.1's RTL port by port only once,
-  by hand (no difference in 23,376 cycles). The check's release 1.1 modules
+  outside `make checks` (no difference in 23,376 cycles). The check's release 1.1 modules
   keep the prefix `r10_`.
 - The models stay a few picoseconds pessimistic on long input nets, because
   your port driver sees such a net as one capacitance on the models (about
