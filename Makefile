@@ -202,15 +202,17 @@ ci-flow: $(OUT)/place.odb
 equivalence: $(OUT)/place.odb
 	$(run_equivalence)
 
-# Continuous integration: function at both levels, the tile through placement
-# with its checks and equivalence, the early constraint checks of both levels,
-# and the engine's floorplan check
+# Continuous integration: function at both levels, the throughput runs that
+# stay listed misses, the tile through placement with its checks and
+# equivalence, the early constraint checks of both levels, and the engine's
+# floorplan check
 # Extra options of the whole sign-off runs (--record, --release)
 SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-function ci-early
 
 ci: ci-function
+	$(MAKE) check-throughput checks-test-throughput
 	$(MAKE) BLOCK=sae_tile ci-flow
 	$(MAKE) ci-early
 	$(MAKE) engine-check-test

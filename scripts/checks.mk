@@ -32,9 +32,9 @@ CLOCK_CORNERS := SS TT FF
 LIBERTY_CORNERS := SS TT FF
 
 CHECK_TARGETS := check-scan check-reset check-choice check-gating check-flat check-liberty \
-    check-layout-targets
+    check-layout-targets check-throughput
 CHECK_TESTS := checks-test-scan checks-test-reset checks-test-choice checks-test-gating checks-test-liberty \
-    checks-test-flat checks-test-layout checks-test-skew
+    checks-test-flat checks-test-layout checks-test-skew checks-test-throughput
 
 # Checks of the engine's hand-off views
 include scripts/engine_liberty.mk
@@ -213,6 +213,41 @@ $(CHOICE_RUNS): check-choice-%: $(CHOICE_LIST)
 	$(call run_check_sim,$(CHOICE_LIST),sae_engine_tb,choice_$*,\
 	    $$($(PYTHON) -c "import json; print(json.load(open('$(ENGINE_DESIGN)'))['bench']['plusargs'][$* - 1])"))
 
+# Throughput runs that miss the requirement's figure. Each stays listed in
+# the pending list and must end on its own miss, after every result was
+# checked, so a run that starts to pass or fails otherwise stops the target.
+THROUGHPUT_TESTS := switch rate
+THROUGHPUT_PENDING ?= signoff/pending
+THROUGHPUT_LIST := $(CHECKS)/throughput.f
+THROUGHPUT_RUNS := $(addprefix check-throughput-,$(THROUGHPUT_TESTS))
+
+check-throughput: $(THROUGHPUT_RUNS)
+
+$(THROUGHPUT_LIST): FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_MODELS) $(abspath $(RESET_RTL) $(ENGINE_BENCH)) > $@
+
+throughput-run-%: $(THROUGHPUT_LIST)
+	$(call run_check_sim,$(THROUGHPUT_LIST),sae_engine_tb,throughput_$*,$(CHECK_SIM_ONE_THREAD) +test=$*)
+
+$(THROUGHPUT_RUNS): check-throughput-%:
+	@grep -q '^throughput-$*  ' $(THROUGHPUT_PENDING) \
+	    || { echo "throughput: FAIL test=$* misses its figure but $(THROUGHPUT_PENDING) has no row throughput-$*"; exit 1; }
+	@rm -f $(CHECKS)/logs/throughput_$*.log
+	@if $(SUBMAKE) throughput-run-$*; then \
+	    echo "throughput: FAIL test=$* now passes, so its row throughput-$* must leave $(THROUGHPUT_PENDING)"; exit 1; fi
+	@grep -E '^(FIGURE|switch: L|\[[0-9]+\] rate: [0-9]+ nonzeros)' $(CHECKS)/logs/throughput_$*.log \
+	    || { echo "throughput: FAIL test=$* printed no figure, see $(CHECKS)/logs/throughput_$*.log"; exit 1; }
+	@test "$$(grep -c '^BENCH FAIL$$' $(CHECKS)/logs/throughput_$*.log)" = 1 -a "$$(grep -c 'FAIL in case' $(CHECKS)/logs/throughput_$*.log)" = 1 \
+	    || { echo "throughput: FAIL test=$* did not end on its own miss, see $(CHECKS)/logs/throughput_$*.log"; exit 1; }
+	@grep 'FAIL in case' $(CHECKS)/logs/throughput_$*.log | sed 's/^/throughput: listed miss: /'
+
+# The switch run against a pending list without its row
+checks-test-throughput:
+	@mkdir -p $(CHECK_CASES)
+	: > $(CHECK_CASES)/pending_empty
+	! $(SUBMAKE) check-throughput-switch THROUGHPUT_PENDING=$(CHECK_CASES)/pending_empty
+
 # Clock gating and the error mask: every bench run in lockstep with release
 # 1.1, and the workload with every gate's passed cycles counted. The release
 # RTL is taken from git at each run and its modules renamed, so both engines
@@ -264,8 +299,10 @@ check-gating-activity: $(ACTIVITY_LIST)
 check-layout-targets:
 	@test -f $(ENGINE_FINAL_DEF) -a -f $(TILE_FINAL_DEF) || { echo "check: FAIL no final layout of both levels"; exit 1; }
 	@test -f $(TILE_PLACED_DEF) || { echo "check: FAIL no placed tile $(TILE_PLACED_DEF)"; exit 1; }
+	@test -s $(HANDOFF_DIR)/sae_engine.lef || { echo "check: FAIL no delivered abstract $(HANDOFF_DIR)/sae_engine.lef"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --engine-def $(ENGINE_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) \
 	    --tile-placed-def $(TILE_PLACED_DEF) $(addprefix --lef ,$(ENGINE_CHECK_LEFS)) \
+	    --abstract $(HANDOFF_DIR)/sae_engine.lef \
 	    --engine-settings flow/sae_engine/setup.tcl --tile-settings flow/sae_tile/setup.tcl
 
 # Each check on an input that it must refuse. The flat and clock cases need
@@ -369,4 +406,4 @@ checks-test-skew:
 .PHONY: checks checks-test $(CHECK_TARGETS) $(CHOICE_RUNS) checks-test-choice check-scan-tile check-scan-engine check-reset-rtl check-reset-synth \
     check-gating-lockstep check-gating-activity $(LOCKSTEP_RUNS) checks-test-gating checks-test-gating-lockstep \
     checks-test-gating-activity check-netlists check-parasitics checks-test-scan checks-test-reset checks-test-liberty checks-test-flat \
-    checks-test-layout checks-test-skew check-flat check-clock $(FLAT_RUNS) $(CLOCK_RUNS) $(LIBERTY_RUNS)
+    checks-test-layout checks-test-skew checks-test-throughput check-throughput $(THROUGHPUT_RUNS) check-flat check-clock $(FLAT_RUNS) $(CLOCK_RUNS) $(LIBERTY_RUNS)
