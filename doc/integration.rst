@@ -298,6 +298,13 @@ in reset, so the engines east of it see every word.
 
 After reset, send a configuration word that sets ``CTRL`` bit 0 before the first
 block and the first weight beat. Address it to the engine's ID or broadcast it.
+The Reset section of the interface page counts from the edge that samples the
+rise of ``rst_n``, and the synchronizer can take a rise one edge late, so leave
+one cycle more when you time the first configuration word from the pin. Counted
+from the first rising edge of ``clk`` after ``rst_n`` rises, the word must be at
+the engine's centre stage no earlier than the clock period that begins at the
+fourth rising edge after that edge. It then enters at ``act_in`` no earlier than
+the period that begins at the second.
 
 Scan
 ----

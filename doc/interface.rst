@@ -156,16 +156,19 @@ slot 0 comes first in stream order.
      - The row's original index within its job, 0 to 1023.
 
 A group with count 0 and row end low is an empty slot. The engine skips it. An
-empty slot never carries job end. A row with no nonzeros is sent as one group with
-count 0 and row end high, and its result is zero. A row's last group can also
-have count 0 and row end high.
+empty slot belongs to no row, and its row index and nonzero fields are ignored.
+An empty slot never carries job end. A row with no nonzeros is sent as one group
+with count 0 and row end high, and its result is zero. A row's last group can
+also have count 0 and row end high.
 
 Stream rules
 ~~~~~~~~~~~~
 
 The host must keep these rules. The engine raises ``err`` where `Errors`_ says
 so, unless ``ERR_MASK`` masks the event, and its results are then undefined
-until the next reset, masked or not.
+until the next reset, masked or not. After chain event 1 each job is computed
+against the blocks as the count captured them. After event 0 the results are
+undefined until the next reset.
 
 1. A row's groups arrive in order. Two groups of one row never share a beat.
 2. At most 32 rows are open at any point of the stream, counted slot by slot. A
@@ -190,7 +193,8 @@ the west side leaves on the east side exactly three cycles later, with the same
 state of the engine, during reset too. The engine only observes the chain.
 
 An activation block is eight consecutive valid words with ``act_in_cfg`` low and
-``act_in_first`` high on the first. Word k carries columns 8k to 8k+7. Column
+``act_in_first`` high on the first. Idle cycles (``act_in_valid`` low) may fall
+between the words of a block. Word k carries columns 8k to 8k+7. Column
 8k+c sits in bits 32c+31:32c of the word, and vector v of that column in bits
 8v+7:8v of that field, as a signed INT8. Job j of the weight stream is computed
 against the j-th block that the engine captured after reset.
@@ -231,12 +235,16 @@ Registers
      - ``CTRL``
      - 0
      - Bit 0 is the enable. While it is low, the engine captures no block words
-       and holds ``wgt_ready`` low. Work already accepted still completes.
+       and holds ``wgt_ready`` low. Work already accepted still completes. A
+       write acts on the chain words behind it, and ``wgt_ready`` follows the
+       new value from the second cycle after the word is at the centre stage. Data bits
+       31:1 are ignored.
    * - 0x01
      - ``ERR_CLEAR``
      - none
      - Writing with bit 0 set clears ``err`` in the cycle after the word reaches
-       the centre stage. A new error in that cycle wins.
+       the centre stage. A new error in that cycle wins. Data bits 31:1 are
+       ignored.
    * - 0x02
      - ``ERR_MASK``
      - 0
@@ -273,24 +281,31 @@ Reset
 -----
 
 ``rst_n`` passes a two-flop synchronizer and two registered distribution stages
-(one in the spine, one in each tile), so the engine's logic enters reset between 3
-and 5 cycles after ``rst_n`` falls and leaves it 4 cycles after ``rst_n`` rises.
+(one in the spine, one in each tile). Reset timing is counted from the first
+rising edge of ``clk`` that samples ``rst_n`` at its new level, which can be one
+edge later than the first edge after the pin changes. After ``rst_n`` falls, the
+spine enters reset at the third rising edge after that edge and the tiles at the
+fourth, so ``wgt_ready``, ``res_valid`` and ``err`` are low from the third. After
+``rst_n`` rises, a configuration word is taken if it is at the centre stage in the
+clock period that begins at the third rising edge after that edge or in a later
+one.
 Hold ``rst_n`` low for at least 8 cycles of ``clk`` with the clock running. This
 covers the synchronizer and both distribution stages with one cycle of margin, and
 every pipeline, FIFO and handshake is cleared in a single cycle of reset.
 
 While any part of the engine is in reset, ``wgt_ready``, ``res_valid`` and ``err``
-are low, and no block word or configuration word is captured. The engine
-accepts its first weight beat no earlier than the second cycle after the last
-distribution stage leaves reset, and then only once ``CTRL`` enables it.
+are low, and no block word or configuration word is captured. Because
+``wgt_ready`` waits for a ``CTRL`` write, the first weight beat is accepted no
+earlier than the clock period that begins at the fifth rising edge after the edge
+that samples the rise.
 The activation chain keeps forwarding during reset, so resetting one engine never
 cuts the chain for the engines east of it. The chain registers hold no reset. At
 power-up of an array of 64 engines, hold every ``rst_n`` low for at least 200 cycles
 with ``act_in_valid`` low at the west end, so that unknown chain contents leave
 the east end before any engine starts capturing.
 
-After reset ``CTRL`` and ``ERR_MASK`` are 0, ``err`` is low, no block is staged or loaded, and the next
-block word with ``act_in_first`` high is captured as block 0.
+After reset ``CTRL`` and ``ERR_MASK`` are 0, ``err`` is low, no block is staged or loaded, and the first
+block word that the engine captures is word 0 of block 0.
 
 Errors
 ------
@@ -298,7 +313,10 @@ Errors
 ``err`` rises within four cycles of any of these events, unless ``ERR_MASK``
 masks it, and stays high until ``ERR_CLEAR`` or reset. A weight event counts from the cycle in which the beat is
 accepted or its offending slot is first in line, a chain event from the cycle in
-which the word enters.
+which the word enters. A slot is first in line in the first cycle in which it is
+the first slot of the issue beat that has not issued. The issue beat is the
+oldest accepted beat that still has slots to issue. Block words that pass while
+``CTRL`` bit 0 is low are neither captured nor counted and raise no event.
 
 .. list-table::
    :header-rows: 1
