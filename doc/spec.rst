@@ -423,28 +423,80 @@ Job switch
 
 The last read of job j's block and the first read of job j+1's block are
 separated by the flag latency (``rd_busy`` in the tile, its spine register, the
-registered grant) and the eight write cycles. At the result port you see the
-switch as a gap of exactly 7 cycles between the last beat of job j and the first
-beat of job j+1, in the directed case where both jobs have rows of equal length
-and block j+1 is staged early. Within a job the same case leaves no gap.
+registered grant) and the eight write cycles. Lanes that end job j before the
+last lane does wait for it, because every register file holds one block.
+
+In a sustained stream this costs more than the eight cycles of the load that the
+requirements allow. Take 1,024 rows of L nonzeros in full groups, 32 rows open,
+each open row sent one group every eight beats and a new row opened only in the
+place of an ended one, blocks 0 and 1 sent before the first beat and each later
+block as soon as the block rule allows, and ``res_ready`` high. Sent as two jobs
+of 512 rows or four of 256 in place of one job, the same rows end later by these
+cycles a switch (``test=switch``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Nonzeros a row
+     - Two jobs
+     - Four jobs
+   * - 16
+     - 14
+     - 14
+   * - 24, 32, 40 and 48
+     - 17
+     - 15.7
+
+At the result port the switch shows as a gap of 7 idle cycles between the last
+result beat of job 0 and the first of job 1 in this directed case
+(``test=timing``): two jobs of 32 rows of one full group each, sent in row order
+four groups a beat, blocks 0 and 1 sent back to back after the ``CTRL`` write
+and the first beat 40 cycles after the last word of block 1, with ``res_ready``
+high. The same 64 rows sent as one job leave no gap at that point. Other streams
+give other gaps, within a job too.
 
 Throughput
 ----------
 
-A lane takes one nonzero a cycle, so 32 lanes take up to 32 nonzeros (128 MACs) a
-cycle, less the job switch at each block. The workload figure of at least 28
-nonzeros per cycle holds when the host orders the stream as follows.
+A lane takes one nonzero a cycle, so the 32 lanes take up to 32 nonzeros (128
+MACs) a cycle. The requirements ask for this rate less eight cycles for each
+block load. The engine misses it in two cases:
+
+- Each job switch costs 14 to 17 cycles (see Job switch).
+- Rows of 16 nonzeros in two full groups run at 30.7 nonzeros a cycle within
+  one job (512 beats in 533 cycles in the stream of Job switch, ``test=rate``),
+  because the first row of window w+2 waits for window w to be released, and
+  64 such rows fill a window in 32 beats. ``wgt_ready`` falls for one and two
+  cycles in turn every 32 beats. Rows of 24 to 64 nonzeros in the same stream
+  run at one beat a cycle.
+
+The workload bar of at least 28 nonzeros per cycle holds when the host orders
+the stream as follows.
 
 1. Rows are sent in full groups of eight nonzeros, except a row's last group.
 2. Within each 64-row window, rows are sent in order of descending nonzero
    count, so that the window's longest rows open first and the window is released
    before window w+2 needs its buffer.
-3. A row's consecutive groups are at least eight slots' worth of time apart, so
-   that the lane never waits for its next group.
+3. Each open row gets one group every eight beats, which is one slot in eight
+   beats for each of 32 open rows and matches the eight cycles in which a lane
+   takes a full group. A group sent sooner can find its lane's two FIFO entries
+   full and hold the beat while it waits for a credit, and a group sent later
+   leaves the lane idle.
 4. A new row is opened only where an ended row has freed a lane.
 5. Block j+1 is sent before job j ends.
 
 The engine stays correct without these conditions.
+
+The workload run (``test=workload``) sends four jobs of 512, 1,024, 256 and 768
+rows, each on its own block. Seven rows in eight have 16, 24, ... or 64
+nonzeros, drawn evenly, and the others 17 to 63, drawn evenly, with a partial
+last group. The host keeps conditions 1 to 4, opens no row of job j+1 before the
+group that ends job j, and opens no row of window w+2 until three rounds of eight
+beats after the last group of window w. Blocks 0 and 1 are sent before the first
+beat, and block j+2 after the end beat of job j. With ``res_ready`` high, the
+figure is the nonzeros taken divided by the cycles from the first beat taken to
+the last result beat: 104,465 nonzeros in 3,552 cycles, or 29.41 a cycle.
 
 Size
 ----
