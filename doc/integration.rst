@@ -24,8 +24,10 @@ missing or empty.
      - The engine's layout with the sixteen tiles merged in. The SRAMs are the
        kit's placeholder register files and stay empty cells.
    * - ``sae_engine.lef``
-     - The abstract: pins, obstructions on every layer that the engine uses,
-       and the M9 supply straps as pins.
+     - The abstract: pins, the M9 supply straps as pins, and obstructions.
+       On M7 the obstructions are the engine's own shapes (supply straps,
+       wires and via landings), so every reserved track stays free. On every
+       other layer that the engine uses, one box covers the layer's shapes.
    * - ``sae_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing models at each corner, written one corner a session on the same
        extraction as the parasitics, with every input check timed by

@@ -45,6 +45,19 @@ set view_name ${block}_[string tolower $corner]
 write_timing_model -library_name $view_name -cell_name $block $stock_dir/$view_name.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $results/views/$block.lef
+
+    # Replace the bloated M7 obstruction by the layout's own M7 shapes, since
+    # one box over the block would cover the tracks reserved for the chip's buses
+    if {[info exists m7_reserved_phase]} {
+        set abstract_def $layout
+        if {[file extension $layout] ne ".def"} {
+            set abstract_def $results/views/abstract_source.def
+            write_def $abstract_def
+        }
+        exec $python [file dirname [file normalize [info script]]]/abstract_m7.py \
+            --abstract $results/views/$block.lef --def $abstract_def \
+            {*}[concat {*}[lmap lef [list $tech_lef {*}$macro_lefs] {list --lef $lef}]] >@ stdout 2>@ stderr
+    }
 }
 puts "views: $view_name written from [file tail $layout] on $parasitics"
 

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -59,8 +60,10 @@ class Lef:
             layer = {"type": kind.group(1)}
             direction = re.search(r"DIRECTION (\w+)", body)
             width = re.search(r"^\s*WIDTH ([\d.]+)\s*;", body, re.M)
+            spacing = re.search(r"^\s*SPACING ([\d.]+)\s*;", body, re.M)
             layer["direction"] = direction.group(1) if direction else None
             layer["width"] = float(width.group(1)) if width else None
+            layer["spacing"] = float(spacing.group(1)) if spacing else None
             self.layers[name] = layer
         for match in re.finditer(r"^VIA (\S+)[^\n]*\n(.*?)^END \1", text, re.S | re.M):
             self.vias[match.group(1)] = self.shapes(match.group(2))
@@ -554,6 +557,39 @@ def check_reservation(design, lef, settings, report):
                   + (f"; on reserved tracks: {', '.join(offenders[:8])} and {max(0, len(offenders) - 8)} more" if offenders else ""))
 
 
+# A router that reads the abstract must fit a minimum-width wire on every
+# reserved track, so each M7 shape keeps the layer's spacing from that wire
+def check_abstract(path, lef, settings, report):
+    abstract = Lef()
+    abstract.read(path)
+    macro = abstract.macros.get("sae_engine")
+    if macro is None:
+        raise ReadError(f"{path} holds no macro sae_engine")
+    spacing = lef.layers.get("M7", {}).get("spacing")
+    if not spacing:
+        raise ReadError("the technology LEF gives M7 no spacing")
+    dbu = 1000
+    offset = round(float(settings["m7_offset"]) * dbu)
+    pitch = round(float(settings["m7_pitch"]) * dbu)
+    keep = round(float(settings["m7_width"]) * dbu) // 2 + round(spacing * dbu)
+    phase = int(settings["m7_reserved_phase"])
+    shapes = [("obstruction",) + shape for shape in macro["obs"] if shape[0] == "M7"]
+    shapes += [(f"pin {name}",) + shape for name, pin in macro["pins"].items()
+               for shape in pin["shapes"] if shape[0] == "M7"]
+    offenders = []
+    for owner, _, x1, y1, x2, y2 in shapes:
+        low, high = round(x1 * dbu), round(x2 * dbu)
+        first = math.ceil((low - keep - offset) / pitch)
+        last = math.floor((high + keep - offset) / pitch)
+        blocked = [track for track in range(first, last + 1)
+                   if track % 3 == phase and low < offset + track * pitch + keep and high > offset + track * pitch - keep]
+        if blocked:
+            offenders.append(f"{owner} {x1:.3f}-{x2:.3f} blocks {len(blocked)} reserved tracks")
+    report.result("abstract M7 reservation", bool(shapes) and not offenders,
+                  f"{len(shapes)} M7 shapes in {os.path.basename(path)}, none within {spacing:.3f} um of a reserved track"
+                  if not offenders else f"{len(offenders)} of {len(shapes)} M7 shapes: {'; '.join(offenders[:4])}")
+
+
 class Netlist:
     def __init__(self, design, lef):
         self.design = design
@@ -747,6 +783,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--engine-settings", required=True)
     parser.add_argument("--tile-settings", required=True)
+    parser.add_argument("--abstract", help="the engine's abstract LEF, held to the M7 reservation")
     parser.add_argument("--skip", action="append", default=[], choices=["chains", "utilization"])
     args = parser.parse_args()
     report = Report()
@@ -780,6 +817,8 @@ def main():
         check_layers(engine, engine_settings, lef, report, "engine", "M7", "M9")
         check_layers(tile, tile_settings, lef, report, "tile", "M5", "M5")
         check_reservation(engine, lef, engine_settings, report)
+        if args.abstract:
+            check_abstract(args.abstract, lef, engine_settings, report)
         check_slvt(engine, tile, tiles, lef, tile_settings, report)
         if "utilization" in args.skip:
             print("SKIP tile utilization", flush=True)

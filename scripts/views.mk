@@ -3,7 +3,7 @@
 VIEW_MACRO_LEFS_sae_tile :=
 VIEW_MACRO_LEFS_sae_engine := $(TILE_VIEWS)/sae_tile.lef $(SRAM_LEF)
 VIEW_SCRIPTS := scripts/block_views.tcl scripts/export_layout.tcl scripts/model_slew.py scripts/model_timing.tcl \
-    scripts/port_caps.py
+    scripts/port_caps.py scripts/abstract_m7.py scripts/check_floorplan.py
 VIEW_CELL_LIBS = $(shell echo 'source flow/common/platform.tcl; puts [liberty_files $(1)]' | tclsh)
 
 # Input pins of block $(1)'s model in folder $(2) at corner $(3) against the

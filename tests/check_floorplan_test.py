@@ -155,9 +155,25 @@ def tile_def(rows=10):
            f"NETS {len(nets)} ;"] + [n + " ;" for n in nets] + ["END NETS", "END DESIGN", ""]), core
 
 
-def run(folder, engine, tile, engine_settings=None):
+def engine_abstract(m7_boxes):
+    width, height = DIE_W / DBU, DIE_H / DBU
+    text = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', "MACRO sae_engine", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;",
+            f"  SIZE {width} BY {height} ;", "  PIN wgt_data[7]", "    DIRECTION INPUT ;", "    PORT", "      LAYER M7 ;",
+            f"        RECT {(16 + 64 * 3 - 16) / DBU:.3f} 0.000 {(16 + 64 * 3 + 16) / DBU:.3f} 0.384 ;", "    END",
+            "  END wgt_data[7]", "  OBS", "    LAYER M6 ;", f"      RECT 0 0 {width} {height} ;", "    LAYER M7 ;"]
+    text += [f"      RECT {x1 / DBU:.3f} {y1 / DBU:.3f} {x2 / DBU:.3f} {y2 / DBU:.3f} ;" for x1, y1, x2, y2 in m7_boxes]
+    return "\n".join(text + ["  END", "END sae_engine", "END LIBRARY", ""])
+
+
+# The strap on track 300 and a wire on track 301, both free tracks
+GOOD_ABSTRACT = engine_abstract([(16 + 64 * 300 - 16, 5400, 16 + 64 * 300 + 16, DIE_H - 5400),
+                                 (16 + 64 * 301 - 16, 1000, 16 + 64 * 301 + 16, 2000)])
+
+
+def run(folder, engine, tile, engine_settings=None, abstract=GOOD_ABSTRACT):
     paths = {}
-    for name, text in (("engine.def", engine), ("tile.def", tile), ("sae_tile.lef", tile_lef())):
+    for name, text in (("engine.def", engine), ("tile.def", tile), ("sae_tile.lef", tile_lef()),
+                       ("sae_engine.lef", abstract)):
         paths[name] = os.path.join(folder, name)
         with open(paths[name], "w") as handle:
             handle.write(text)
@@ -170,6 +186,7 @@ def run(folder, engine, tile, engine_settings=None):
                "--engine-settings", settings, "--tile-settings", os.path.join(ROOT, "flow", "sae_tile", "setup.tcl")]
     for lef in LEFS + [paths["sae_tile.lef"]]:
         command += ["--lef", lef]
+    command += ["--abstract", paths["sae_engine.lef"]]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
@@ -222,9 +239,17 @@ def main():
             ("tile scan chains", good_engine, good_tile.replace("( u_flop_1_0 QN ) ( u_flop_1_1 SI )", "( u_flop_1_0 QN )"), None),
             ("engine scan chains", good_engine.replace("( u_flop_52_0 QN ) ( u_flop_52_1 SI )", "( u_flop_52_0 QN )"), good_tile, None),
             ("input", good_engine.replace("DIEAREA", "DIE"), good_tile, None),
+            ("abstract M7 reservation", good_engine, good_tile, None),
+            ("abstract M7 reservation", good_engine, good_tile, None),
         ]
-        for rule, engine, tile, settings in cases:
-            code, output = run(folder, engine if engine is not None else good_engine, tile, settings)
+        # One box over every M7 shape, as a bloated abstract writes it, and a
+        # wire one track short of a reserved track's spacing
+        abstracts = {len(cases) - 2: engine_abstract([(128, 0, DIE_W - 128, DIE_H)]),
+                     len(cases) - 1: engine_abstract([(16 + 64 * 300 - 16, 5400, 16 + 64 * 300 + 16, DIE_H - 5400),
+                                                      (16 + 64 * 301 - 16 + 8, 1000, 16 + 64 * 301 + 16 + 8, 2000)])}
+        for index, (rule, engine, tile, settings) in enumerate(cases):
+            code, output = run(folder, engine if engine is not None else good_engine, tile, settings,
+                               abstracts.get(index, GOOD_ABSTRACT))
             failed = code != 0 and re.search(rf"^FAIL {re.escape(rule)}:", output, re.M)
             others = [line for line in output.splitlines() if line.startswith("FAIL") and not line.startswith(f"FAIL {rule}:")]
             if failed:
