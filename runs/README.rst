@@ -300,6 +300,22 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - not routed
      - not routed
      - no layout change; the checks on sign-off's timer beside the layout tool's, every figure positive
+   * - abstract-01
+     - hand-off abstract of a development build of release 1.3.2's layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout change; M7 obstruction from the layout's own shapes, 0 of 2,268 reserved tracks blocked (was all)
+   * - throughput-01
+     - bench on release 1.3.2's RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout change; a job switch costs 14 to 17 cycles against 8, rows of 16 nonzeros run at 30.7 nonzeros a cycle against 32 (listed misses)
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.
