@@ -57,9 +57,23 @@ The new abstract reads into OpenROAD with the kit's technology LEF (435.456 x
 290.520 um, 48,565 M7 obstructions). Pins, outline and every other layer are
 unchanged.
 
+In a scratch OpenROAD run, one engine was placed from each abstract in a top
+4 um taller than the engine, with one net between an M7 pin on the south edge
+and one on the north edge of a reserved track (x = 192.144 um), routed on M6
+to M8 by the global and the detailed router. Global routing overflowed on M7
+with both abstracts, since it counts a gcell that an obstruction touches as
+full, so it ran with congestion allowed. With the new abstract the detailed
+router crossed the whole engine on the reserved track at x = 65.424 um with no
+violation. With release 1.3.2's abstract it kept one violation from its first
+iteration on::
+
+    violation type: Short
+        srcs: inst:u_engine
+        bbox = (65.4720, 4.0000) - (65.5040, 294.5200) on Layer M7
+
 Not done
 --------
 
-- No chip-level router was run over an engine with this abstract.
+- The routing run above is not part of the project's checks.
 - The two-engine placement check (``scripts/abut_engines.py``) still reads
   only the abstract's pins, and skips its obstructions.
