@@ -18,6 +18,14 @@ they stood when it was made.
      - Clean rebuild of
      - Runs
      - Change
+   * - 1.3.3
+     - ``14f5886``
+     - ``14f5886``
+     - abstract-01, throughput-01
+     - The engine abstract's M7 obstruction from the layout's own shapes,
+       the throughput runs that measure the requirements' figure (two listed
+       misses), corrected specification and interface page; the layout of
+       release 1.3.2
    * - 1.3.2
      - ``40ee4a1``
      - ``40ee4a1``
@@ -62,6 +70,53 @@ they stood when it was made.
      - ``b21a09f``
      - tile-04, engine-07
      - First release of the tile and the engine
+
+Release 1.3.3
+-------------
+
+Release 1.3.3 changes no function and no layout. Its layouts are made by
+release 1.3.2's RTL, constraints and flow, and every figure that the sign-off
+record keeps is release 1.3.2's.
+
+The hand-off abstract of the engine was written with one obstruction box on
+each layer, and on M7 that box spanned the whole engine, pins and supply straps
+included, so it covered every track that the engine reserves for the chip's
+global buses. Its M7 obstructions are now the engine's own M7 shapes (201,197
+straps, wires and via landings, merged into 48,565 rectangles), and the other
+layers keep their box. The floorplan check reads the delivered abstract and
+fails on an M7 obstruction or pin within the layer's spacing of a reserved
+track. It failed on release 1.3.2's abstract (2,268 of 2,268 tracks blocked)
+and passes on the new one. In a scratch route across one engine, the detailed
+router used a reserved track cleanly with the new abstract and shorted to the
+old one's box (abstract-01).
+
+Two bench runs, ``test=switch`` and ``test=rate``, measure the requirements'
+throughput figure of 32 nonzeros a cycle less eight cycles for each block load.
+A job switch costs 14 cycles with rows of 16 nonzeros and up to 17 with rows of
+24 to 48, and one job of 16-nonzero rows runs at 30.7 nonzeros a cycle, because
+the first row of window w+2 waits for window w to be released. Both are listed
+misses in ``signoff/pending``, and ``make check-throughput`` (in ``make checks``
+and CI) passes only while each run ends on its measured miss after every result
+was checked (throughput-01). The specification now states these figures in its
+Job switch and Throughput sections, gives the directed case behind the 7-cycle
+gap exactly, spaces a row's groups in beats and defines the workload run. The
+interface page counts reset from the edge that samples ``rst_n``, and states
+the effect cycle of a ``CTRL`` write, the ignored data bits, idle cycles within
+a block, block words while disabled, results after chain events, first in line
+and empty slots.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``14f5886``
+passed every step in 195 minutes 14 seconds, beside CI and other runs:
+``SIGNOFF PASS sae_tile: 27 passed``, ``SIGNOFF PASS sae_engine: 29 passed``,
+the hand-off folder (18 views), the model constraints check (68 of 68) with its
+refusal tests, every project check, ``make model-report`` and ``make
+model-test``. The recorded figures equal release 1.3.2's, so
+``runs/signoff.csv`` did not change, and release 1.3.3 is that commit. On its
+build ``signoff run --release`` gave ``SIGNOFF PASS sae_tile: 28
+passed`` and ``SIGNOFF PASS sae_engine: 30 passed``. On a
+clean clone of ``6dccdcd`` with an empty ``HOME``, ``.ci/run`` passed in 21
+minutes 49 seconds, its first five minutes beside the end of the engine's
+release run.
 
 Release 1.3.2
 -------------

@@ -12,48 +12,51 @@ chain.
 
 ![Routed engine](doc/images/sae_engine_routed.png)
 
-The picture shows the routed engine of releases 1.3.1 and 1.3.2 (engine-10, 435.5 x 290.5 um),
-drawn by `make engine-routed-picture` with each cell coloured by its unit and
+The picture shows the routed engine of release 1.3.1 (engine-10, 435.5 x 290.5 um),
+which releases 1.3.2 and 1.3.3 rebuild with the same sign-off figures, drawn by `make engine-routed-picture` with each cell coloured by its unit and
 the clock tree in black. The red and cyan bands beside the centre line are the
 west and east copies of the group bus.
 
-## Release 1.3.2
+## Release 1.3.3
 
-Release 1.3.2 changes no function and no layout: both levels' final DEFs are
-byte for byte release 1.3.1's. The project's flat timing across both levels,
-its clock insertion and skew check, and both sides of the two-engine check now
-run in sta, the standalone build of sign-off's timer, where they ran on the
-layout tool's timer, which read the blocks' port arcs up to 22 ps off
-sign-off's (`runs/timers-01`, `tools/README.rst`). No figure turns
-negative there: flat setup at SS reads +34.7 ps (+33.7 ps on the layout tool's
-timer), flat hold at FF +7.7 ps on both, clock insertion and skew at SS 451.8
-ps and 47.7 ps, and the two engines' worst slacks from the models lie within
-0.8 ps of flat timing. The lane-tag case of `test=jobs` ends job 1 on every
-lane in every slot (128 cases, was lanes 12 and 31), and the engine's ECO
-stage times each register that it gives a later clock on sign-off's
-extraction and timer, and takes the buffer out again where the register would
-leave sign-off's port window (in this release it gave none).
+Release 1.3.3 changes no function and no layout: the RTL, constraints and
+flow that make both levels' layouts are release 1.3.2's, and every figure that
+the sign-off record keeps is the same. The engine's
+abstract now leaves the reserved M7 tracks free. It was written with one
+obstruction box on each layer, and on M7 that box covered the whole engine, so
+a chip router reading the delivered LEF could route no global bus over it. Its
+M7 obstructions are now the engine's own M7 shapes, and the floorplan check
+holds the delivered abstract to the reservation (`runs/abstract-01`). Two bench
+runs measure the requirements' throughput figure, and both miss it: a job
+switch costs 14 to 17 cycles where the block load allows eight, and rows of 16
+nonzeros run at 30.7 nonzeros a cycle within one job. Both are listed in
+`signoff/pending`, and `make check-throughput` holds each run to its miss
+(`runs/throughput-01`). The specification's Job switch and Throughput sections
+and the interface page's reset, register and error rules were corrected.
 
-Release 1.3.2 is commit `40ee4a1`. `make signoff SIGNOFF_FLAGS=--record` on a
+Release 1.3.3 is commit `14f5886`. `make signoff SIGNOFF_FLAGS=--record` on a
 clean clone of it, with `build/` linked to an empty folder, passed every step
-in 132 minutes 39 seconds: `SIGNOFF PASS sae_tile: 27 passed`, `SIGNOFF PASS
-sae_engine: 29 passed`, the hand-off folder (18 views), the model constraints
-check (68 of 68) with its refusal tests, every project check, `make
-model-report` and `make model-test`. It ended `signoff: every step passed`
-(`runs/reports/checks_1.3.2.txt`). Every figure that the record keeps equals
-release 1.3.1's, so `runs/signoff.csv` did not change. On that build,
-`signoff run --release` from the same commit gave `SIGNOFF PASS sae_tile: 28
+in 195 minutes 14 seconds, beside CI and other runs: `SIGNOFF PASS sae_tile: 27 passed`, `SIGNOFF PASS sae_engine: 29
+passed`, the hand-off folder (18 views), the model constraints check (68 of
+68) with its refusal tests, every project check (the abstract's M7 check and
+the throughput runs among them), `make model-report` and `make model-test`. It
+ended `signoff: every step passed` (`runs/reports/checks_1.3.3.txt`). Every
+figure that the record keeps equals release 1.3.2's, so `runs/signoff.csv` did
+not change. On that build, `signoff run --release` from the same commit gave
+`SIGNOFF PASS sae_tile: 28
 passed` and `SIGNOFF PASS sae_engine: 30 passed`
-(`runs/reports/sae_*_release_1.3.2.txt`). The design is signed off at both
-levels by that one commit. The figures below come from that build unless a
-row names another run, and commits after `40ee4a1` change only documents, run
-records and report excerpts. Releases 1.0 to 1.3.1 are described, with the
-commits that rebuild them, in the release notes.
+(`runs/reports/sae_*_release_1.3.3.txt`). The design is signed off
+at both levels by that one commit, with the two throughput misses listed. The
+figures below come from that build unless a row names another run, and commits
+after `14f5886` change only documents, run records and report excerpts.
+Releases 1.0 to 1.3.2 are described, with the commits that rebuild them, in the
+release notes.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Throughput (requirements, Function) | 32 nonzeros (128 MACs) a cycle, less eight cycles for each block load | **missed**: a job switch costs 14 cycles at 16 nonzeros a row and up to 17 at 24 to 48; one job of 16-nonzero rows runs at 30.7 nonzeros a cycle (512 beats in 533 cycles); rows of 24 to 64 run at 32 | bench `test=switch`, `test=rate` (`make check-throughput`), throughput-01 |
 | Sustained workload | at least 28 nonzeros per cycle | 29.41 | bench `test=workload` |
 | Workload cycles, job-switch gap, window release margin, every run's end cycle | as release 1.1 | 3,552, 7, 15, every end cycle as release 1.1's engine (`test=jobs` 23,375 on both) | bench |
 | Chain pass-through latency | 3 cycles | 3, checked on every word | every bench run |
@@ -79,11 +82,22 @@ commits that rebuild them, in the release notes.
 | One engine from its models and model constraints, against sign-off's timing | 5 ps or 3% a port group | 68 of 68 checks within, sign-off's port lines reproduced within 0.001 ps; largest difference 3.5 ps (outputs, models pessimistic); input setup at SS in func within 2.6 ps | `make handoff-model-check` |
 | SLVT share | at most 28% | 2.5% of all cells (engine level 1.1%, tile 3.0%) | `make checks` |
 | Scan chains | at most 2,000 flops | 56 chains of 1,132 to 1,179 flops, shifted end to end | `make checks` |
-| Channels, M7 reservation, east and west pin match | 12 um, one M7 track in three free, equal pins | 4.1 um, no shape on a reserved track, 259 pairs | `make checks` |
+| Channels, M7 reservation, east and west pin match | 12 um, one M7 track in three free, equal pins | 4.1 um, no shape on a reserved track in the layout or in the delivered abstract (no obstruction or pin within 0.032 um of one), 259 pairs | `make checks`, abstract-01 |
 | Mutants caught, all and control | 85% and 70% | default draw 100% and 100% at both levels; seeds 1 to 6 leave 2 survivors of 600 on this bench as on release 1.3.1's, neither of which changes an output (`runs/mutants-02`) | engine-10, tile-06, CI |
 
 ## Open items
 
+- The throughput misses the requirements' figure in two cases, both listed in
+  `signoff/pending` and held by `make check-throughput` to their measured
+  figures (`runs/throughput-01`). A job switch costs 14 to 17 cycles, where
+  the requirements allow the eight of the block load, because the load waits
+  for the last lane's last read through two busy registers and a registered
+  grant, and each register file holds one block, so lanes that end a job early
+  wait. Rows of 16 nonzeros run at 30.7 nonzeros a cycle within one job,
+  because 64 such rows fill a tracker window in 32 beats and the first row of
+  window w+2 waits for window w to be released. Mending either needs a second
+  block in each register file or a load per tile, or a third tracker window,
+  and changes every run's end cycle.
 - Two survivors of the mutants check's seeds 1 to 6 keep no test, because
   neither changes an output: tile seed 1 #108 and engine seed 5 #11
   (`runs/mutants-01`). Seeds 1 to 6 of both levels were run
@@ -131,23 +145,26 @@ commits that rebuild them, in the release notes.
 
 ## Using the project
 
-`make signoff` builds release 1.3.2 from the sources: the tile from RTL to GDS
+`make signoff` builds release 1.3.3 from the sources: the tile from RTL to GDS
 and its views on sign-off's extraction, the engine the same way around it, the
 sign-off command on each level, the hand-off folder, the models' constraints
 checked against the engine's sign-off run, and the project's checks. It runs
-outside CI and took 133 minutes on a clean clone, beside other runs. Give it
+outside CI and took 195 minutes on a clean clone, beside CI and other runs
+(133 minutes for release 1.3.2). Give it
 `SIGNOFF_FLAGS=--record` to record the figures in `runs/signoff.csv`, and run
 `signoff run ... --release` on its build afterwards, since a release run may
 not record. To rebuild an earlier release, check out its commit from the
 release notes and run `make signoff` there.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's function checks with mutants at both levels, takes the tile through
+command's function checks with mutants at both levels and the bench's
+throughput runs, which must end on their listed misses, takes the tile through
 placement with an equivalence proof, runs the early checks of both levels,
 and places the engine and holds it to the floorplan targets. On a clean clone
-of commit `40ee4a1`, with an empty `HOME`, it passed in 12 minutes 30 seconds
-on 15 cores, beside the first half of that commit's `make signoff`. Later
-commits change only documents.
+of commit `6dccdcd`, with an empty `HOME`, it passed in 21 minutes 49 seconds
+on 15 cores, its first five minutes beside the end of the engine's release
+run. The function checks take about 17 of those minutes. Beside the record and
+release runs it took 23 minutes. Later commits change only documents.
 
 You need the installed `signoff` command, which is the project's sign-off
 tool, the synthesis, layout, simulation and equivalence tools, OpenROAD and its standalone timer sta,
@@ -167,6 +184,7 @@ a folder outside the checkout if you want results to survive a fresh clone.
 | `make engine-routed-picture` | the routed engine by unit |
 | `make checks-test handoff-test handoff-model-check-test power-test model-test views-port-caps-test` | each check on an input that it must refuse |
 | `make power` | the power breakdown of the finished layouts on the workload |
+| `make check-throughput` | the bench's throughput runs, each held to its listed miss |
 
 ## Documents
 
@@ -175,8 +193,8 @@ a folder outside the checkout if you want results to survive a fresh clone.
 - `doc/integration.rst`: notes for the chip integrator, with the hand-off views
 - `doc/pin_order.rst`: every engine pin by edge, generated from the layout
 - `doc/design_review.rst`: the review table, with the narrower floorplan's review
-- `doc/release_notes.rst`: releases 1.0 to 1.3.2 with their commits and figures
+- `doc/release_notes.rst`: releases 1.0 to 1.3.3 with their commits and figures
 - `runs/`: the run table, a record of each run that decided something, and
   excerpts of the sign-off reports
 - `tools/README.rst`: the tools, their versions and which one runs each step
-- `signoff/pending`: every known miss, the project's own checks' included, under keys without a colon (none in release 1.3.2)
+- `signoff/pending`: every known miss, the project's own checks' included, under keys without a colon (the two throughput misses in release 1.3.3)
