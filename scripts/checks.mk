@@ -214,18 +214,23 @@ $(CHOICE_RUNS): check-choice-%: $(CHOICE_LIST)
 	    $$($(PYTHON) -c "import json; print(json.load(open('$(ENGINE_DESIGN)'))['bench']['plusargs'][$* - 1])"))
 
 # Throughput runs that miss the requirement's figure. Each stays listed in
-# the pending list and must end on its own miss, after every result was
-# checked, so a run that starts to pass or fails otherwise stops the target.
+# the pending list and must end on its own miss, after every stream was held
+# to the listed figures, so a run that starts to pass, breaks the listing or
+# fails otherwise stops the target.
 THROUGHPUT_TESTS := switch rate
 THROUGHPUT_PENDING ?= signoff/pending
 THROUGHPUT_LIST := $(CHECKS)/throughput.f
 THROUGHPUT_RUNS := $(addprefix check-throughput-,$(THROUGHPUT_TESTS))
+THROUGHPUT_MISS_switch := the load of a block allows 8$$
+THROUGHPUT_MISS_rate := where 32 are required$$
 
 check-throughput: $(THROUGHPUT_RUNS)
 
 $(THROUGHPUT_LIST): FORCE
 	@mkdir -p $(@D)
 	printf '%s\n' $(SIM_MODELS) $(abspath $(RESET_RTL) $(ENGINE_BENCH)) > $@
+
+throughput-list: $(THROUGHPUT_LIST)
 
 throughput-run-%: $(THROUGHPUT_LIST)
 	$(call run_check_sim,$(THROUGHPUT_LIST),sae_engine_tb,throughput_$*,$(CHECK_SIM_ONE_THREAD) +test=$*)
@@ -236,11 +241,24 @@ $(THROUGHPUT_RUNS): check-throughput-%:
 	@rm -f $(CHECKS)/logs/throughput_$*.log
 	@if $(SUBMAKE) throughput-run-$*; then \
 	    echo "throughput: FAIL test=$* now passes, so its row throughput-$* must leave $(THROUGHPUT_PENDING)"; exit 1; fi
-	@grep -E '^(FIGURE|switch: L|\[[0-9]+\] rate: [0-9]+ nonzeros)' $(CHECKS)/logs/throughput_$*.log \
+	@grep -E '^FIGURE' $(CHECKS)/logs/throughput_$*.log \
 	    || { echo "throughput: FAIL test=$* printed no figure, see $(CHECKS)/logs/throughput_$*.log"; exit 1; }
 	@test "$$(grep -c '^BENCH FAIL$$' $(CHECKS)/logs/throughput_$*.log)" = 1 -a "$$(grep -c 'FAIL in case' $(CHECKS)/logs/throughput_$*.log)" = 1 \
 	    || { echo "throughput: FAIL test=$* did not end on its own miss, see $(CHECKS)/logs/throughput_$*.log"; exit 1; }
+	@grep 'FAIL in case' $(CHECKS)/logs/throughput_$*.log | grep -q -e '$(THROUGHPUT_MISS_$*)' \
+	    || { echo "throughput: FAIL test=$* stopped before its requirement check:"; grep 'FAIL in case' $(CHECKS)/logs/throughput_$*.log; exit 1; }
 	@grep 'FAIL in case' $(CHECKS)/logs/throughput_$*.log | sed 's/^/throughput: listed miss: /'
+
+# One stream from the order search (scripts/order_search.py), with its order
+# file in STREAM_CASES and the list already written
+STREAM_TAG ?= one
+STREAM_JOBS ?= 1
+STREAM_ORDER ?= row
+
+throughput-stream:
+	$(call run_check_sim,$(THROUGHPUT_LIST),sae_engine_tb,stream_$(STREAM_TAG),\
+	    $(CHECK_SIM_ONE_THREAD) +test=stream +length=$(STREAM_LENGTH) +jobs=$(STREAM_JOBS) \
+	    +order=$(subst $(space),:,$(STREAM_ORDER)) +cases=$(STREAM_CASES))
 
 # The switch run against a pending list without its row
 checks-test-throughput:
