@@ -426,27 +426,49 @@ separated by the flag latency (``rd_busy`` in the tile, its spine register, the
 registered grant) and the eight write cycles. Lanes that end job j before the
 last lane does wait for it, because every register file holds one block.
 
-In a sustained stream this costs more than the eight cycles of the load that the
-requirements allow. Take 1,024 rows of L nonzeros in full groups, 32 rows open,
-each open row sent one group every eight beats and a new row opened only in the
-place of an ended one, blocks 0 and 1 sent before the first beat and each later
-block as soon as the block rule allows, and ``res_ready`` high. Sent as two jobs
-of 512 rows or four of 256 in place of one job, the same rows end later by these
-cycles a switch (``test=switch``):
+In a sustained stream this costs more than the eight cycles of the load that
+the requirements allow. Take 1,024 rows of L nonzeros in full groups, 32 rows
+open, each open row sent one group every eight beats and a new row opened only
+in the place of an ended one, blocks 0 and 1 sent before the first beat and
+each later block as soon as the block rule allows, and ``res_ready`` high. Sent
+as two jobs of 512 rows or four of 256 in place of one job, with the rows of
+each window in the same order, the same rows end later by these cycles a switch
+(``test=switch``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 25 25 25 25
 
    * - Nonzeros a row
-     - Two jobs
-     - Four jobs
+     - Row order, two jobs
+     - Row order, four jobs
+     - Slowest order found, two or four jobs
    * - 16
      - 14
      - 14
-   * - 24, 32, 40 and 48
+     - 131
+   * - 24
      - 17
      - 15.7
+     - 33
+   * - 32
+     - 17
+     - 15.7
+     - 21
+   * - 40 and 48
+     - 17
+     - 15.7
+     - 24
+   * - 56 and 64
+     - 17
+     - 15.7
+     - 18
+
+The slowest orders come from a search over the order of the rows within each
+window and are kept with the bench's cases (``tests/cases/order_switch*.hex``).
+No bound is known that holds for every order, so a slower order may exist.
+With rows of 16 and 24 nonzeros the switch also shifts the tracker's window
+releases (see Throughput), and the cost there depends most on the order.
 
 At the result port the switch shows as a gap of 7 idle cycles between the last
 result beat of job 0 and the first of job 1 in this directed case
@@ -461,18 +483,59 @@ Throughput
 
 A lane takes one nonzero a cycle, so the 32 lanes take up to 32 nonzeros (128
 MACs) a cycle. The requirements ask for this rate less eight cycles for each
-block load. The engine misses it in two cases:
+block load. The engine misses it at job switches (see Job switch) and within a
+job wherever the tracker holds the stream back:
 
-- Each job switch costs 14 to 17 cycles (see Job switch).
-- Rows of 16 nonzeros in two full groups run at 30.7 nonzeros a cycle within
-  one job (512 beats in 533 cycles in the stream of Job switch, ``test=rate``),
-  because the first row of window w+2 waits for window w to be released, and
-  64 such rows fill a window in 32 beats. ``wgt_ready`` falls for one and two
-  cycles in turn every 32 beats. Rows of 24 to 64 nonzeros in the same stream
-  run at one beat a cycle.
+- The tracker holds two windows, and the first row of window w+2 waits in the
+  dispatcher until window w has been released.
+- A window is released when its last pair is read. Pairs are read in row order,
+  one a cycle, each when both its rows are present, so when the first rows of a
+  window end last, the whole read waits for them.
+- Each parity's SRAM pair takes one row a cycle, so a run of rows of one parity
+  queues in the collection chains and stalls the lanes.
 
-The workload bar of at least 28 nonzeros per cycle holds when the host orders
-the stream as follows.
+Rows of 16 nonzeros arrive at two a cycle, as fast as the tracker releases
+them, and leave no slack. One job of the stream of Job switch runs at these
+rates, in nonzeros a cycle with the port cycles in brackets (``test=rate``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Nonzeros a row
+     - Beats
+     - Row order
+     - Reverse order
+     - Slowest order found
+   * - 16
+     - 512
+     - 30.7 (533)
+     - 24.1 (680)
+     - 14.9 (1,100)
+   * - 24
+     - 768
+     - 32
+     - 29.8 (824)
+     - 22.2 (1,108)
+   * - 32
+     - 1,024
+     - 32
+     - 32
+     - 29.7 (1,104)
+   * - 40 to 64
+     - 1,280 to 2,048
+     - 32
+     - 32
+     - 32
+
+In row order at 16 nonzeros, ``wgt_ready`` falls for one and two cycles in turn
+every 32 beats from beat 66. The slowest orders come from the search of Job
+switch (``tests/cases/order_rate_*.hex``). Rows of 40 to 64 nonzeros took one
+beat a cycle in every order run, but no bound is known that holds for every
+order.
+
+The workload bar of at least 28 nonzeros per cycle was met in every stream
+measured here that keeps these conditions:
 
 1. Rows are sent in full groups of eight nonzeros, except a row's last group.
 2. Within each 64-row window, rows are sent in order of descending nonzero
@@ -485,13 +548,22 @@ the stream as follows.
    leaves the lane idle.
 4. A new row is opened only where an ended row has freed a lane.
 5. Block j+1 is sent before job j ends.
+6. Within each window, rows of equal nonzero count are sent in ascending row
+   order, so that their parities alternate and their pairs are complete in the
+   order in which the tracker reads them.
 
-The engine stays correct without these conditions.
+Under these conditions the streams of the table run at their row-order rates,
+30.7 nonzeros a cycle and more. The workload run below keeps conditions 1 to 5
+but sends rows of equal count in a random order, and reaches the bar. Streams
+of one row length in other orders fall well below it, as the table shows. No
+figure is known for other streams. The engine stays correct without these
+conditions.
 
 The workload run (``test=workload``) sends four jobs of 512, 1,024, 256 and 768
 rows, each on its own block. Seven rows in eight have 16, 24, ... or 64
 nonzeros, drawn evenly, and the others 17 to 63, drawn evenly, with a partial
-last group. The host keeps conditions 1 to 4, opens no row of job j+1 before the
+last group. Within each window, rows of equal count are in a random order. The
+host keeps conditions 1 to 4, opens no row of job j+1 before the
 group that ends job j, and opens no row of window w+2 until three rounds of eight
 beats after the last group of window w. Blocks 0 and 1 are sent before the first
 beat, and block j+2 after the end beat of job j. With ``res_ready`` high, the

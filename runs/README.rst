@@ -316,6 +316,14 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - not routed
      - not routed
      - no layout change; a job switch costs 14 to 17 cycles against 8, rows of 16 nonzeros run at 30.7 nonzeros a cycle against 32 (listed misses)
+   * - throughput-02
+     - bench on release 1.3.3's RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout change; in the slowest row orders found within a window, rows of 16, 24 and 32 nonzeros run at 14.9, 22.2 and 29.7 nonzeros a cycle and a job switch costs up to 131 cycles (listed misses)
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.
