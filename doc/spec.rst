@@ -554,10 +554,12 @@ measured here that keeps these conditions:
 
 Under these conditions the streams of the table run at their row-order rates,
 30.7 nonzeros a cycle and more. The workload run below keeps conditions 1 to 5
-but sends rows of equal count in a random order, and reaches the bar. Streams
-of one row length in other orders fall well below it, as the table shows. No
-figure is known for other streams. The engine stays correct without these
-conditions.
+but sends rows of equal count in a random order, and reaches the bar. It gives
+29.42 to 29.46 nonzeros a cycle with the same rows of equal count in ascending,
+descending, parity or six other random orders, so its figure depends little on
+that order. Streams of one row length in other orders fall well below the bar,
+as the table shows. No figure is known for other streams. The engine stays
+correct without these conditions.
 
 The workload run (``test=workload``) sends four jobs of 512, 1,024, 256 and 768
 rows, each on its own block. Seven rows in eight have 16, 24, ... or 64

@@ -119,6 +119,39 @@ switch)::
      - 32
      - 17 / 18
 
+The workload run keeps its rows of equal count in a random order within each
+window. A scratch wrapper of the case generator kept every draw and changed
+only that order, and the bench's ``test=workload`` ran each variant (the
+end-cycle check then fails, as the reference is the original's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Order of equal-count rows
+     - Cycles
+     - Nonzeros a cycle
+   * - random (the case as committed)
+     - 3,552
+     - 29.41
+   * - ascending (condition 6)
+     - 3,547
+     - 29.45
+   * - descending
+     - 3,551
+     - 29.42
+   * - even rows first
+     - 3,546
+     - 29.46
+   * - six other random orders
+     - 3,547 to 3,551
+     - 29.42 to 29.45
+
+The workload's host opens no row of window w+2 until three rounds after the
+last group of window w. In every variant each of its 38 windows was released
+before the first beat of window w+2 (smallest margin 14 to 18 cycles), so the
+tracker's window hold never met it.
+
 Causes
 ------
 
@@ -154,4 +187,4 @@ Not established
 No bound is known that holds for every order. The search is local and its
 budgets are short, so slower orders may exist at every length, and the figures
 for 40 to 64 nonzeros (one beat a cycle) rest on the orders run. The workload
-run was not repeated in other orders of its equal-count rows.
+variants above were run from a scratch generator and are not kept as cases.
