@@ -553,7 +553,8 @@ measured here that keeps these conditions:
    order in which the tracker reads them.
 
 Under these conditions the streams of the table run at their row-order rates,
-30.7 nonzeros a cycle and more. The workload run below keeps conditions 1 to 5
+rows of 16 nonzeros at 30.7 nonzeros a cycle and rows of 24 to 64 at one beat
+a cycle. The workload run below keeps conditions 1 to 5
 but sends rows of equal count in a random order, and reaches the bar. It gives
 29.42 to 29.46 nonzeros a cycle with the same rows of equal count in ascending,
 descending, parity or six other random orders, so its figure depends little on
