@@ -18,6 +18,13 @@ they stood when it was made.
      - Clean rebuild of
      - Runs
      - Change
+   * - 1.3.4
+     - ``71ea514``
+     - not rebuilt (the build of ``14f5886``)
+     - throughput-02
+     - The throughput runs in every order run within a window, the slowest
+       orders found kept as cases, the listed misses and the specification's
+       figures by order; the layout of release 1.3.3
    * - 1.3.3
      - ``14f5886``
      - ``14f5886``
@@ -70,6 +77,38 @@ they stood when it was made.
      - ``b21a09f``
      - tile-04, engine-07
      - First release of the tile and the engine
+
+Release 1.3.4
+-------------
+
+Release 1.3.4 changes the bench, its cases and the documents. The RTL,
+constraints and flow are release 1.3.3's, so it was not rebuilt: its sign-off
+ran on the clean build of release 1.3.3, which those sources make, and every
+figure that the sign-off record keeps is release 1.3.3's.
+
+The stream rules let the host send the rows of a window in any order, and
+release 1.3.3 listed its throughput misses from streams in row order only.
+``test=rate`` and ``test=switch`` now run every length from 16 to 64 nonzeros
+in row order, reverse order, a parity order, random orders and the slowest
+orders that a search found (``tests/cases/order_*.hex``, written by
+``scripts/order_search.py``), and hold every stream to a listing table before
+the requirement's check. Against release 1.3.3's listing both runs failed on
+the listing. In the slowest orders found, rows of 16, 24 and 32 nonzeros run at
+14.9, 22.2 and 29.7 nonzeros a cycle, and a job switch costs up to 131 cycles at
+16 nonzeros, 33 at 24 and 18 to 24 at 32 to 64. Rows of 40 to 64 ran at one
+beat a cycle in every order run. No bound is known that holds for every order.
+The workload run gives 29.41 to 29.46 nonzeros a cycle whatever the order of
+its equal-count rows. The pending rows, the specification's Job switch and
+Throughput sections (with a sixth host condition, rows of equal count in
+ascending row order) and the README carry these figures (throughput-02).
+
+On the clean build of release 1.3.3, ``signoff run --release`` from a clone
+of ``71ea514`` gave ``SIGNOFF PASS sae_tile: 28 passed`` and ``SIGNOFF PASS
+sae_engine: 30 passed`` with release 1.3.3's figures, and ``make checks``
+passed on that build. CI passed on a clean clone of ``ebbfd76`` in 14 minutes
+27 seconds, alone. Open items: no bound is known for every order (the listed figures
+are the slowest found), and both misses stand, since removing them needs a
+deeper or wider tracker and a second block per register file.
 
 Release 1.3.3
 -------------

@@ -13,9 +13,38 @@ chain.
 ![Routed engine](doc/images/sae_engine_routed.png)
 
 The picture shows the routed engine of release 1.3.1 (engine-10, 435.5 x 290.5 um),
-which releases 1.3.2 and 1.3.3 rebuild with the same sign-off figures, drawn by `make engine-routed-picture` with each cell coloured by its unit and
+which releases 1.3.2 to 1.3.4 keep with the same sign-off figures, drawn by `make engine-routed-picture` with each cell coloured by its unit and
 the clock tree in black. The red and cyan bands beside the centre line are the
 west and east copies of the group bus.
+
+## Release 1.3.4
+
+Release 1.3.4 changes the bench and the documents only. The RTL, constraints
+and flow are release 1.3.3's, so both layouts and every figure that the
+sign-off record keeps are unchanged. The host may send the rows of a window in
+any order, and the engine's rate depends on that order. The throughput runs
+send every row length in row order, reverse order, a parity order, random
+orders and the slowest orders that a search found, and hold every stream to
+the listed figures before the requirement's check. In row order a job switch
+costs 14 to 17 cycles and rows of 16 nonzeros run at 30.7 nonzeros a cycle. In
+the slowest orders found, rows of 16 nonzeros run at 14.9 nonzeros a cycle and
+a job switch costs up to 131 cycles. Both misses are in `signoff/pending` with
+these figures, and no bound is known that holds for every order
+(`runs/throughput-02`). The specification's Job switch and Throughput sections
+give the figures by order and a sixth host condition, rows of equal count in
+ascending row order, under which the row-order figures hold.
+
+Release 1.3.4 is commit `71ea514`. It was not rebuilt from a clean clone,
+because its layouts are those that release 1.3.3's sources make. On the clean
+build of release 1.3.3 (the `make signoff SIGNOFF_FLAGS=--record` build of
+`14f5886`), `signoff run --release` from a clone of `71ea514` gave `SIGNOFF
+PASS sae_tile: 28 passed` and `SIGNOFF PASS sae_engine: 30 passed`, with every
+figure equal to release 1.3.3's (`runs/reports/sae_*_release_1.3.4.txt`), and
+`make checks` passed on that build beside them, the throughput runs ending on
+their listed misses (`runs/reports/checks_1.3.4.txt`). The design is signed
+off at both levels by that commit, with the two throughput misses listed. The
+figures below come from that build unless a row names another run, and later
+commits change only documents and report excerpts.
 
 ## Release 1.3.3
 
@@ -27,37 +56,26 @@ obstruction box on each layer, and on M7 that box covered the whole engine, so
 a chip router reading the delivered LEF could route no global bus over it. Its
 M7 obstructions are now the engine's own M7 shapes, and the floorplan check
 holds the delivered abstract to the reservation (`runs/abstract-01`). Two bench
-runs measure the requirements' throughput figure, and both miss it: a job
-switch costs 14 to 17 cycles where the block load allows eight, and rows of 16
-nonzeros run at 30.7 nonzeros a cycle within one job. Both are listed in
-`signoff/pending`, and `make check-throughput` holds each run to its miss
+runs measured the requirements' throughput figure in row order and missed it
 (`runs/throughput-01`). The specification's Job switch and Throughput sections
 and the interface page's reset, register and error rules were corrected.
 
 Release 1.3.3 is commit `14f5886`. `make signoff SIGNOFF_FLAGS=--record` on a
 clean clone of it, with `build/` linked to an empty folder, passed every step
-in 195 minutes 14 seconds, beside CI and other runs: `SIGNOFF PASS sae_tile: 27 passed`, `SIGNOFF PASS sae_engine: 29
-passed`, the hand-off folder (18 views), the model constraints check (68 of
-68) with its refusal tests, every project check (the abstract's M7 check and
-the throughput runs among them), `make model-report` and `make model-test`. It
-ended `signoff: every step passed` (`runs/reports/checks_1.3.3.txt`). Every
-figure that the record keeps equals release 1.3.2's, so `runs/signoff.csv` did
-not change. On that build, `signoff run --release` from the same commit gave
-`SIGNOFF PASS sae_tile: 28
-passed` and `SIGNOFF PASS sae_engine: 30 passed`
-(`runs/reports/sae_*_release_1.3.3.txt`). The design is signed off
-at both levels by that one commit, with the two throughput misses listed. The
-figures below come from that build unless a row names another run, and commits
-after `14f5886` change only documents, run records and report excerpts.
-Releases 1.0 to 1.3.2 are described, with the commits that rebuild them, in the
-release notes.
+in 195 minutes 14 seconds, beside CI and other runs: `SIGNOFF PASS sae_tile:
+27 passed`, `SIGNOFF PASS sae_engine: 29 passed`, the hand-off folder (18
+views), the model constraints check (68 of 68) with its refusal tests, every
+project check, `make model-report` and `make model-test`
+(`runs/reports/checks_1.3.3.txt`). Every figure that the record keeps equals
+release 1.3.2's, so `runs/signoff.csv` did not change. Releases 1.0 to 1.3.3
+are described, with the commits that rebuild them, in the release notes.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput (requirements, Function) | 32 nonzeros (128 MACs) a cycle, less eight cycles for each block load | **missed**: a job switch costs 14 cycles at 16 nonzeros a row and up to 17 at 24 to 48; one job of 16-nonzero rows runs at 30.7 nonzeros a cycle (512 beats in 533 cycles); rows of 24 to 64 run at 32 | bench `test=switch`, `test=rate` (`make check-throughput`), throughput-01 |
-| Sustained workload | at least 28 nonzeros per cycle | 29.41 | bench `test=workload` |
+| Throughput (requirements, Function) | 32 nonzeros (128 MACs) a cycle, less eight cycles for each block load | **missed**: with the rows of each window in row order a job switch costs 14 cycles at 16 nonzeros a row and 17 at 24 to 64, and one job of 16-nonzero rows runs at 30.7 nonzeros a cycle (512 beats in 533 cycles), rows of 24 to 64 at 32; in the slowest orders found a switch costs up to 131 cycles (16), 33 (24) and 18 to 24 (32 to 64), and rows of 16, 24 and 32 run at 14.9, 22.2 and 29.7; rows of 40 to 64 ran at 32 in every order run; no bound is known for every order | bench `test=switch`, `test=rate` (`make check-throughput`), throughput-01, throughput-02 |
+| Sustained workload | at least 28 nonzeros per cycle | 29.41 (29.42 to 29.46 with its equal-count rows in nine other orders) | bench `test=workload`, throughput-02 |
 | Workload cycles, job-switch gap, window release margin, every run's end cycle | as release 1.1 | 3,552, 7, 15, every end cycle as release 1.1's engine (`test=jobs` 23,375 on both) | bench |
 | Chain pass-through latency | 3 cycles | 3, checked on every word | every bench run |
 | Behaviour at the ports with `ERR_MASK` at 0 | as release 1.1 | no difference at any port in any cycle of the 12 runs of release 1.2.1's bench | `make checks` (lockstep with release 1.1's RTL) |
@@ -83,21 +101,27 @@ release notes.
 | SLVT share | at most 28% | 2.5% of all cells (engine level 1.1%, tile 3.0%) | `make checks` |
 | Scan chains | at most 2,000 flops | 56 chains of 1,132 to 1,179 flops, shifted end to end | `make checks` |
 | Channels, M7 reservation, east and west pin match | 12 um, one M7 track in three free, equal pins | 4.1 um, no shape on a reserved track in the layout or in the delivered abstract (no obstruction or pin within 0.032 um of one), 259 pairs | `make checks`, abstract-01 |
-| Mutants caught, all and control | 85% and 70% | default draw 100% and 100% at both levels; seeds 1 to 6 leave 2 survivors of 600 on this bench as on release 1.3.1's, neither of which changes an output (`runs/mutants-02`) | engine-10, tile-06, CI |
+| Mutants caught, all and control | 85% and 70% | default draw 100% and 100% at both levels (CI of `ebbfd76`); seeds 1 to 6 left 2 survivors of 600 on release 1.3.3's bench as on release 1.3.1's, neither of which changes an output (`runs/mutants-02`); the design's bench runs that the mutants use are unchanged since | engine-10, tile-06, CI |
 
 ## Open items
 
-- The throughput misses the requirements' figure in two cases, both listed in
-  `signoff/pending` and held by `make check-throughput` to their measured
-  figures (`runs/throughput-01`). A job switch costs 14 to 17 cycles, where
-  the requirements allow the eight of the block load, because the load waits
-  for the last lane's last read through two busy registers and a registered
-  grant, and each register file holds one block, so lanes that end a job early
-  wait. Rows of 16 nonzeros run at 30.7 nonzeros a cycle within one job,
-  because 64 such rows fill a tracker window in 32 beats and the first row of
-  window w+2 waits for window w to be released. Mending either needs a second
-  block in each register file or a load per tile, or a third tracker window,
-  and changes every run's end cycle.
+- The throughput misses the requirements' figure at job switches and within a
+  job, both listed in `signoff/pending` and held by `make check-throughput` to
+  the listed figures (`runs/throughput-01`, `runs/throughput-02`). A job switch
+  costs 14 to 17 cycles in row order, where the requirements allow the eight
+  of the block load, because the load waits for the last lane's last read
+  through two busy registers and a registered grant, and each register file
+  holds one block, so lanes that end a job early wait. Within a job the
+  tracker holds two windows and reads each in row order, one pair a cycle, and
+  each parity's SRAM pair takes one row a cycle, so rows of 16 nonzeros, which
+  arrive as fast as the tracker releases them, run at 30.7 nonzeros a cycle in
+  row order and as low as 14.9 in other orders. Mending these needs a second
+  block in each register file or a load per tile, and a deeper buffer or more
+  write ports in the tracker, which the requirements fix at two windows.
+- The listed figures for other orders are the slowest that a short local
+  search found. No bound is known that holds for every order, so slower orders
+  may exist, and the one-beat-a-cycle figure for rows of 40 to 64 nonzeros
+  rests on the orders run.
 - Two survivors of the mutants check's seeds 1 to 6 keep no test, because
   neither changes an output: tile seed 1 #108 and engine seed 5 #11
   (`runs/mutants-01`). Seeds 1 to 6 of both levels were run
@@ -145,7 +169,7 @@ release notes.
 
 ## Using the project
 
-`make signoff` builds release 1.3.3 from the sources: the tile from RTL to GDS
+`make signoff` builds release 1.3.4 from the sources: the tile from RTL to GDS
 and its views on sign-off's extraction, the engine the same way around it, the
 sign-off command on each level, the hand-off folder, the models' constraints
 checked against the engine's sign-off run, and the project's checks. It runs
@@ -158,13 +182,12 @@ release notes and run `make signoff` there.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's function checks with mutants at both levels and the bench's
-throughput runs, which must end on their listed misses, takes the tile through
-placement with an equivalence proof, runs the early checks of both levels,
-and places the engine and holds it to the floorplan targets. On a clean clone
-of commit `6dccdcd`, with an empty `HOME`, it passed in 21 minutes 49 seconds
-on 15 cores, its first five minutes beside the end of the engine's release
-run. The function checks take about 17 of those minutes. Beside the record and
-release runs it took 23 minutes. Later commits change only documents.
+throughput runs, which must keep to the listed figures and end on their listed
+misses, takes the tile through placement with an equivalence proof, runs the
+early checks of both levels, and places the engine and holds it to the
+floorplan targets. On a clean clone of commit `ebbfd76`, the last that changes
+more than documents, with an empty `HOME`, it passed in 14 minutes 27 seconds
+on 15 cores, alone. Most of that time is the function checks.
 
 You need the installed `signoff` command, which is the project's sign-off
 tool, the synthesis, layout, simulation and equivalence tools, OpenROAD and its standalone timer sta,
@@ -184,7 +207,8 @@ a folder outside the checkout if you want results to survive a fresh clone.
 | `make engine-routed-picture` | the routed engine by unit |
 | `make checks-test handoff-test handoff-model-check-test power-test model-test views-port-caps-test` | each check on an input that it must refuse |
 | `make power` | the power breakdown of the finished layouts on the workload |
-| `make check-throughput` | the bench's throughput runs, each held to its listed miss |
+| `make check-throughput` | the bench's throughput runs, each held to the listed figures and ending on its listed miss |
+| `python3 scripts/order_search.py ...` | a search for slow row orders within a window, which wrote `tests/cases/order_*.hex` (outside CI) |
 
 ## Documents
 
@@ -193,8 +217,8 @@ a folder outside the checkout if you want results to survive a fresh clone.
 - `doc/integration.rst`: notes for the chip integrator, with the hand-off views
 - `doc/pin_order.rst`: every engine pin by edge, generated from the layout
 - `doc/design_review.rst`: the review table, with the narrower floorplan's review
-- `doc/release_notes.rst`: releases 1.0 to 1.3.3 with their commits and figures
+- `doc/release_notes.rst`: releases 1.0 to 1.3.4 with their commits and figures
 - `runs/`: the run table, a record of each run that decided something, and
   excerpts of the sign-off reports
 - `tools/README.rst`: the tools, their versions and which one runs each step
-- `signoff/pending`: every known miss, the project's own checks' included, under keys without a colon (the two throughput misses in release 1.3.3)
+- `signoff/pending`: every known miss, the project's own checks' included, under keys without a colon (the two throughput misses in release 1.3.4)
