@@ -534,8 +534,9 @@ switch (``tests/cases/order_rate_*.hex``). Rows of 40 to 64 nonzeros took one
 beat a cycle in every order run, but no bound is known that holds for every
 order.
 
-The workload bar of at least 28 nonzeros per cycle was met in every stream
-measured here that keeps these conditions:
+The workload bar of at least 28 nonzeros per cycle was met in the streams
+measured here that keep these conditions, except the stream of two row lengths
+below, so the conditions do not ensure it:
 
 1. Rows are sent in full groups of eight nonzeros, except a row's last group.
 2. Within each 64-row window, rows are sent in order of descending nonzero
@@ -549,12 +550,23 @@ measured here that keeps these conditions:
 4. A new row is opened only where an ended row has freed a lane.
 5. Block j+1 is sent before job j ends.
 6. Within each window, rows of equal nonzero count are sent in ascending row
-   order, so that their parities alternate and their pairs are complete in the
-   order in which the tracker reads them.
+   order. In a window of one row length this is row order, so that parities
+   alternate and pairs are complete in the order in which the tracker reads
+   them.
 
 Under these conditions the streams of the table run at their row-order rates,
 rows of 16 nonzeros at 30.7 nonzeros a cycle and rows of 24 to 64 at one beat
-a cycle. The workload run below keeps conditions 1 to 5
+a cycle. Conditions 1 to 6 do not ensure the bar where the rows of one count
+fall mostly on one parity. In one job of 1,024 rows with 16 nonzeros on even
+rows and 24 on odd rows, each window sending its 32 odd rows and then its 32
+even rows, both in ascending row order, and otherwise sent as the streams of
+the table, the weight port takes 640 beats in 776 cycles (26.4 nonzeros a
+cycle), and the last result beat comes in the 836th cycle from the first beat
+taken (24.5). With 24 nonzeros on even rows and 16 on odd rows, even rows
+first, the figures are the same. Condition 6 sends each window's 32 rows of one
+parity in a run, which queue for that parity's SRAM pair, and no pair is
+complete until the rows of the other parity end (``runs/throughput-03``; the
+stream is not a bench case). The workload run below keeps conditions 1 to 5
 but sends rows of equal count in a random order, and reaches the bar. It gives
 29.42 to 29.46 nonzeros a cycle with the same rows of equal count in ascending,
 descending, parity or six other random orders, so its figure depends little on

@@ -324,6 +324,14 @@ them, as each record says. Setup and hold of the routed runs are sign-off's.
      - not routed
      - not routed
      - no layout change; in the slowest row orders found within a window, rows of 16, 24 and 32 nonzeros run at 14.9, 22.2 and 29.7 nonzeros a cycle and a job switch costs up to 131 cycles (listed misses)
+   * - throughput-03
+     - scratch copy of the bench on release 1.3.3's RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout change; rows of 16 nonzeros on even rows and 24 on odd rows, each count in ascending row order, run at 26.4 nonzeros a cycle at the weight port (640 beats in 776 cycles) under host conditions 1 to 6
 
 power-01 and power-02 are the power breakdowns of release 1.0 and release 1.1
 on the workload (``make power``), each on the layouts of its clean rebuild.

@@ -122,6 +122,12 @@ are described, with the commits that rebuild them, in the release notes.
   search found. No bound is known that holds for every order, so slower orders
   may exist, and the one-beat-a-cycle figure for rows of 40 to 64 nonzeros
   rests on the orders run.
+- The specification's host conditions 1 to 6 do not ensure the workload bar
+  where the rows of one count fall mostly on one parity: rows of 16 nonzeros
+  on even rows and 24 on odd rows, each count in ascending row order, run at
+  26.4 nonzeros a cycle at the weight port (`runs/throughput-03`, from a
+  scratch copy of the bench; the stream is not a bench case). No condition
+  that ensures the bar is known.
 - Two survivors of the mutants check's seeds 1 to 6 keep no test, because
   neither changes an output: tile seed 1 #108 and engine seed 5 #11
   (`runs/mutants-01`). Seeds 1 to 6 of both levels were run
